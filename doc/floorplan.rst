@@ -1,0 +1,1 @@
+The floorplan is derived in the flow notes.
