@@ -158,8 +158,9 @@ kind   target                                            data
                                                          ``[5j+4:5j]``), bits 107:100 root node address
 ====== ================================================= ===============================================================
 
-A ``COMMIT`` write with a strobe other than ``4'hF``, kind 3, a level at or above ``TREE_LEVELS``, or an index out of
-range is answered SLVERR and writes nothing. The B response of a commit is sent after the table is written, so a packet
+A ``COMMIT`` write with a strobe other than ``4'hF``, kind 3, or a node commit to a level at or above ``TREE_LEVELS``
+is answered SLVERR and writes nothing. The level field is ignored for action and format commits, and so are index bits
+above the table's size. The B response of a commit is sent after the table is written, so a packet
 whose beat 0 is taken after the B handshake sees the new entry.
 
 Where requests meet
@@ -200,8 +201,10 @@ case                                                        outcome
 ``rst_n`` low, AXI idle                                     ``awready``, ``wready`` and ``arready`` stay low from the
                                                             first ``axi_clk`` edge that samples ``rst_n`` low until the
                                                             core leaves reset and the handshake is cleared
-``rst_n`` falls while an AXI transfer is accepted and       it is answered SLVERR. A commit may or may not have taken
-unanswered                                                  place, whole in either case.
+``rst_n`` falls while an AXI transfer to a core             it is answered SLVERR. A commit may or may not have taken
+register is accepted and unanswered                         place, whole in either case. A transfer to a register of
+                                                            the AXI domain (``ID``, ``CONFIG``, ``STAGE0`` to
+                                                            ``STAGE3``) is answered as usual.
 ``rst_n`` rises                                             ``hdr_ready`` rises no earlier than the logic behind it
                                                             leaves reset. A first beat with ``hdr_last`` is discarded.
 ``axi_aresetn`` falls                                       every AXI ready and valid is low from the first ``axi_clk``

@@ -197,14 +197,17 @@ Every check against ``cap`` is made in the pass that first finds the offset, so 
 not captured.
 
 A packet needs ``n`` passes in all. When the walk needs pass ``n+1`` and ``n`` is already ``max(CONTROL.pass_limit,
-1)``, it ends with ``pass_limit``. Fields found so far are kept. The reset value of ``pass_limit`` is 15.
+1)``, it ends with ``pass_limit``. Fields found so far are kept. A SID or L4 fields whose pass was not made stay zero,
+while the protocol and the segments left are recorded in the pass that finds their header. The reset value of
+``pass_limit`` is 15.
 
 Pass count
 ----------
 
-The longest chain that fits in 128 bytes (L3 offset 0, the IPv6 header and eleven 8-byte extension headers) takes 11
-passes. The worst count over all chains is given in the table of the reference model's enumeration below, so the reset
-value of 15 never stops a walk of captured bytes.
+The reference model enumerates every IPv6 chain that fits in 128 bytes. The worst chain takes 11 passes, so the reset
+value of 15 never stops a walk of captured bytes, and the limit serves to bound the walker time that one packet may take.
+A walk holds its FIFO entry for at most 10 recirculation passes. The FIFO's 8 entries bound the walks in progress, and
+the admission rule keeps it from overflowing whatever the chains.
 
 .. include:: pass_count.rst
 

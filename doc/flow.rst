@@ -1,0 +1,268 @@
+==========
+Flow notes
+==========
+
+Mandyas-ACL is laid out flat, as one level, in ASAP7 with OpenROAD-flow-scripts. The flow's own parts are the design
+configuration ``flow/config.mk`` with the settings of later stages in ``flow/floorplan.mk`` and ``flow/place.mk``, the
+technology set-up ``flow/tech.mk`` and a set of Tcl hooks that ORFS sources at fixed points. Every hook finds its objects by query (master names, instance paths, ports), so instance names may move
+with the RTL.
+
+Running the flow
+================
+
+The targets run from the project root, which both ORFS and signoff need because the constraints source each other by
+paths relative to it. The work folder is ``build/flow``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - database
+     - what it adds
+   * - ``make synth``
+     - ``1_synth.odb``, ``1_2_yosys.v`` (copied to ``1_synth.v``)
+     - Yosys at the slow corner, macro list from ``flow/tech.mk``
+   * - ``make floorplan``
+     - ``2_floorplan.odb``
+     - pins, scan flop swap, macros, taps, power grid
+   * - ``make place``
+     - ``3_place.odb``
+     - global placement, scan chains, port buffers, repair, detailed placement
+   * - ``make place-timing``
+     - reports ``3_timing_*.rpt``
+     - setup at the slow corner, hold at the fast corner, both modes
+
+A stage runs again only when the content of its inputs changes. Each stage keeps a stamp in ``build/flow/stamps`` with a
+hash of its inputs, and the stamp of the stage before is one of them, so a changed RTL file reruns all three stages and
+a changed pin order only the floorplan and placement. ORFS's own date checks are bypassed by calling its ``do-`` targets.
+``FLOW_CORES`` (8 by default) sets the threads.
+
+Outline
+=======
+
+The outline is set once, in ``flow/floorplan.mk``, as 336.96 x 168.48 um with a core margin of 2.16 um. It is
+derived from the trial netlist and is fixed at RTL freeze.
+
+* The trial netlist has 12,259 um2 of cells once the flops are swapped for scan flops (82,138 cells and 14,802 flops
+  at synthesis), against about 9,700 um2 in the plan's estimate. With the 15,050 um2 of macros at 48%, that asks for
+  56,900 um2.
+* The die is 2:1, its height a multiple of 4.32 um (16 rows of 0.27 um and 90 M4 tracks of 0.048 um) and its width
+  a multiple of 8.64 um, which is also a whole number of M7 track triples (0.192 um). The nearest such outline is
+  336.96 x 168.48 um (39 steps of 4.32 um), 56,771 um2. The plan's 319.68 x 159.84 um would start at 54%.
+* 2.16 um is the smallest margin that is whole in both rows and M4 pitches, so the core origin stays on the M4 grid and
+  the core holds 608 rows.
+
+``scripts/check_floorplan.tcl`` fails when cells and macros fill more than 55% of the die, which is the 48% at the
+floorplan plus what placement adds. A netlist that grows past that needs a new outline, and the pin spans in
+``flow/pin_order.cfg`` follow it.
+
+Floorplan
+=========
+
+Data flows west to east. The macros stand in two rows, flush with the north and south core edges, and the logic fills
+the middle band between them (80.2 um high under the tree rows).
+
+* Header window. Both ``fakeram7_64x256`` sit at the west end with their pins facing east. SRAM A holds the first
+  32 bytes of each beat, which are ``hdr_data[511:256]``, so it is placed north (R180) next to those pins, and SRAM B
+  south (MY).
+* Tree levels. Each pair is two ``fakeram_256x64`` with their pin edges facing each other across a 12 um channel that
+  holds the node register and the hold cells, ``lo`` west of ``hi``. A pair is 45.44 um wide. Even levels are in the
+  north row (``lo`` R180, ``hi`` MX) and odd levels in the south row (``lo`` MY, ``hi`` R0), so the address pins at
+  the top of each macro face the middle band. Level ``n`` starts 28.37 um east of level ``n-1``, which leaves 11.30 um
+  between pairs of one row.
+* Action table. Both ``fakeram7_256x32`` sit 20 um from the east core edge with their pins facing east, north (R180)
+  and south (MY). The 20 um hold the result register and the hold cells in front of the pins.
+* Room. 22 um between the header window and level 0 for the ingress registers and the front of the walker, 5 um
+  between the last pair and the action table.
+* Keep-outs. Rows stop 2 um short of every macro edge, so no cell is placed closer.
+
+Mirrored macros (MX and R180) flush with the north edge put their M4 pins half a track off the M4 grid, because the
+pins lie at 0.060 um plus whole tracks from the macro origin and mirroring flips that offset. The macro placer moves
+each macro inwards until its first signal pin is on a track, which takes 24 nm off every north macro. With the core
+origin on the M4 grid alone this was not enough, which the pin check found on the first floorplan.
+
+Pins
+----
+
+``flow/pin_order.cfg`` gives each group of pins its side, layers and span, and ``flow/place_pins.tcl`` spreads the
+group evenly over the span, each pin on the free track nearest its share. The pins are fixed, so the placer's own pin
+step leaves them alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pins
+     - layers
+     - span (um)
+   * - west
+     - ``hdr_data[255:0]``, ``hdr_valid``, ``hdr_ready``, ``hdr_last``, ``hdr_meta``, ``hdr_data[511:256]``
+     - M4, M6
+     - 49.6 to 118.8, between the header window SRAMs
+   * - east
+     - ``res_valid``, ``res_status``, ``res_handle``, ``res_action``
+     - M4, M6
+     - 66 to 102.5
+   * - south
+     - ``rst_n``, ``clk``, ``axi_clk``, ``axi_aresetn``, AXI4-Lite, ``scan_en``, ``test_mode``, ``scan_in[15]``,
+       ``scan_out[15]``
+     - M5
+     - 126 to 209
+   * - south
+     - ``scan_in[n]``, ``scan_out[n]`` for chains 0 to 14
+     - M5
+     - one pair every 22.18 um, from 12.5 um
+
+Tracks and power grid
+=====================
+
+The top owns M7 tracks 0 modulo 3 of the platform's pattern (0.016 um plus steps of 0.064 um, from the die origin).
+``flow/make_tracks.tcl`` rebuilds the M7 track grid with the other two tracks of each triple, so neither the router
+nor pdngen can use the top's tracks, and global routing sees two thirds of the M7 capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - follow-pin rails
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical, as in the platform
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal, as in the platform
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical, VDD on track 1 and VSS on track 2 of a triple
+     - 0.032
+     - 5.376 (28 triples)
+   * - M8
+     - horizontal
+     - 1.6
+     - 20
+   * - M9
+     - vertical, the block's supply pins
+     - 1.6
+     - 20
+
+A wider M7 strap would need 72 nm of spacing, which the gap to a top track cannot give, so M7 straps are single 32 nm
+wires. The M6 to M7 and M8 to M9 via arrays have explicit cut pitches (0.08 and 0.114 um) to keep the cut spacing of
+the DRC deck. The SRAM supply rails on M4 join the M5 straps that pass over them. The flow's own IR analysis needs
+resistances for M8 and M9, which the platform lacks, so the final report must set them (``set_layer_rc``) before
+``analyze_power_grid``.
+
+Constraints
+===========
+
+``flow/mandyas_acl_func.sdc`` and ``flow/mandyas_acl_shift.sdc`` set the mode and source ``flow/mandyas_acl.sdc``,
+which holds the constraints by clock and interface, in ps and fF. The flow uses the functional file. Port delays count
+from the mean clock arrival through ``at_mean_arrival``. Before the tree that gives plain ``-clock`` delays, and a
+script that sets ``::clock_tree_built`` to 1 and sources the file again after clock tree synthesis gets propagated
+clocks and reference pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional (max, min)
+     - shift (max, min)
+   * - ``hdr_*`` in and ``hdr_ready`` out
+     - ``clk``
+     - 425, 0
+     - 4000, 0
+   * - ``res_*``
+     - ``clk``
+     - 375, 0
+     - 4000, 0
+   * - ``s_axi_*`` both ways
+     - ``axi_clk``
+     - 940, 0
+     - 4000, 0
+   * - ``rst_n``, ``scan_en``, ``test_mode``, scan chains 0 to 14
+     - ``clk``
+     - 470.5, 0
+     - 4000, 0
+   * - ``axi_aresetn``, scan chain 15
+     - ``axi_clk``
+     - 941, 0
+     - 4000, 0
+
+Both clocks are timed together with no groups (941 and 1882 ps, both 10 ns in shift), with 28 ps setup and 8 ps hold
+uncertainty. Derates are 5% early and late on cells and nets, and 10% on the SRAMs, whose views are typical only. Every
+input is driven by ``BUFx4_ASAP7_75t_L`` and every output sees 5 fF. The only exception is the case analysis on
+``scan_en`` and ``test_mode``.
+
+Synthesis
+=========
+
+* Slow corner (``CORNER = WC``), LVT first and SLVT allowed, ``ADDER_MAP_FILE`` empty and ``SYNTH_ARGS = -noabc``.
+* ``DONT_USE_CELLS`` and ``MAKE_TRACKS`` are passed on make's command line, since the platform's config overwrites
+  them. The list keeps the platform's bars on ``xp`` cells but names them one by one, so the HB delay cells stay free
+  for hold repair, and adds ``DFFHQx4``, ``DFFLQx4`` and ``DFFASRHQNx1``, which have no scan twin.
+* ``flow/tech.mk`` builds the macro list from the three shapes in use and drops ``fakeram_256x128`` from it, so an
+  instance of the withdrawn shape has no view and stops synthesis at the hierarchy check.
+
+Scan
+====
+
+Right after the floorplan, ``flow/scan_swap.tcl`` replaces every ``DFFHQNx*`` by the ``SDFHx*`` of the same drive and
+threshold and ties its SE pin to ``scan_en``. Any other flip-flop or latch stops the flow. After global placement,
+``flow/scan_stitch.tcl`` stitches 16 chains by location.
+
+* Chains 0 to 14 hold the ``clk`` flops, split into 15 strips of equal count from west to east. Chain 15 holds the
+  ``axi_clk`` flops. A flop's domain is found by tracing its clock pin back through buffers and clock gates to a port,
+  and a flop on neither clock stops the flow.
+* Within a strip the chain runs up and down columns about 6 um wide, an even number of them, so it starts and ends near
+  the south edge where its scan pins are.
+* The chains invert, since SDFH has QN only. Each scan port gets a ``BUFx4`` next to its pin, as do ``scan_en`` and
+  ``test_mode``, which ``buffer_ports`` skips because they are under case analysis.
+* The chain order is written to ``3_scan_chains.txt`` beside the databases, one flop a line, for the shift simulation.
+
+Checks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what fails it
+     - bad input
+   * - ``make check-floorplan``
+     - outline, utilization over 55%, rows inside a macro keep-out, a pin on the wrong side or above M6, a macro out of
+       its row or orientation or rotated, a macro pin off the M4 tracks, a plain flip-flop, chains that are not 16
+       domain-pure chains ending at their own ``scan_out``, SE not from ``scan_en``, routing layers outside M1 to M7,
+       routed signal wires (not covered yet), M7 metal or M7 tracks within spacing of a top track
+     - ``make check-floorplan-bad``, ``tests/cases/check_floorplan``
+   * - ``make check-flow-reports``
+     - an error in a stage log, a constraint that matches nothing, a ``check_setup`` warning such as an unconstrained
+       endpoint, a power grid warning, placement violations, an illegal macro or an unconnected supply pin in
+       ``3_place_checks.rpt``, a missing or unfinished log
+     - ``make check-flow-reports-bad``, ``tests/cases/flow_reports``
+   * - ``make check-withdrawn-macro``
+     - an instance of ``fakeram_256x128`` that passes synthesis, or the same memory on two ``fakeram_256x64`` that
+       fails
+     - ``tests/cases/withdrawn_macro``
+
+Each bad-input target passes only when the check fails and prints every planted fault. ``make check-flow-tests`` runs
+all three. The logs under ``tests/cases/flow_reports`` are written by hand for the test.
+
+Sign-off before routing
+=======================
+
+``signoff run signoff/mandyas_acl.toml --early build/flow/results/asap7/mandyas_acl/base/3_place.odb`` needs these
+entries in the sign-off configuration:
+
+* ``[files]`` ``synth = "build/flow/results/asap7/mandyas_acl/base/1_synth.v"``
+* ``[[mode]]`` ``func`` with ``sdc = ["flow/mandyas_acl_func.sdc"]`` and ``shift`` with
+  ``sdc = ["flow/mandyas_acl_shift.sdc"]``
+* a ``[[macro]]`` entry for each of the three SRAM shapes
+* ``[[inserted]]`` with ``ports = ["scan_in*", "scan_out*"]``, ``hold = { scan_en = 0, test_mode = 0 }`` and
+  ``stage = "layout"``
