@@ -101,7 +101,8 @@ Discarded beats count in ``DISCARDED_BEATS``.
 Results
 =======
 
-``res_valid`` is high for one cycle with each result. Results come in the order in which packets finish their walk,
+``res_valid`` is high for one cycle with each result. ``res_handle``, ``res_action`` and ``res_status`` hold the last
+result's values until the next result. Results come in the order in which packets finish their walk,
 which differs from arrival order when a packet recirculates. The latency of a packet that ends in its first pass is
 given in the specification (Pipeline, phases and latency).
 
