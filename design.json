@@ -82,7 +82,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/mandyas_acl_func.sdc"
+      "flow/mandyas_acl_flow.sdc"
     ]
   },
   "goal": {

@@ -4,8 +4,8 @@ Flow notes
 
 Mandyas-ACL is laid out flat, as one level, in ASAP7 with OpenROAD-flow-scripts. The flow's own parts are the design
 configuration ``flow/config.mk`` with the settings of later stages in ``flow/floorplan.mk`` and ``flow/place.mk``, the
-technology set-up ``flow/tech.mk`` and a set of Tcl hooks that ORFS sources at fixed points. Every hook finds its objects by query (master names, instance paths, ports), so instance names may move
-with the RTL.
+technology set-up ``flow/tech.mk`` and a set of Tcl hooks that ORFS sources at fixed points. Every hook finds its
+objects by query (master names, instance paths, ports), so instance names may move with the RTL.
 
 Running the flow
 ================
@@ -48,7 +48,7 @@ derived from the trial netlist and is fixed at RTL freeze.
   56,900 um2.
 * The die is 2:1, its height a multiple of 4.32 um (16 rows of 0.27 um and 90 M4 tracks of 0.048 um) and its width
   a multiple of 8.64 um, which is also a whole number of M7 track triples (0.192 um). The nearest such outline is
-  336.96 x 168.48 um (39 steps of 4.32 um), 56,771 um2. The plan's 319.68 x 159.84 um would start at 54%.
+  336.96 x 168.48 um (39 steps of 4.32 um), 56,771 um2. The plan's 319.68 x 159.84 um would start at 53%.
 * 2.16 um is the smallest margin that is whole in both rows and M4 pitches, so the core origin stays on the M4 grid and
   the core holds 608 rows.
 
@@ -78,8 +78,9 @@ the middle band between them (80.2 um high under the tree rows).
 
 Mirrored macros (MX and R180) flush with the north edge put their M4 pins half a track off the M4 grid, because the
 pins lie at 0.060 um plus whole tracks from the macro origin and mirroring flips that offset. The macro placer moves
-each macro inwards until its first signal pin is on a track, which takes 24 nm off every north macro. With the core
-origin on the M4 grid alone this was not enough, which the pin check found on the first floorplan.
+each macro inwards until its first signal pin is on a track, which takes 24 nm off every north macro. The core origin
+on the M4 grid alone does not give this for mirrored macros, so the floorplan check holds every macro signal pin to an
+M4 track.
 
 Pins
 ----
@@ -162,10 +163,14 @@ Constraints
 ===========
 
 ``flow/mandyas_acl_func.sdc`` and ``flow/mandyas_acl_shift.sdc`` set the mode and source ``flow/mandyas_acl.sdc``,
-which holds the constraints by clock and interface, in ps and fF. The flow uses the functional file. Port delays count
-from the mean clock arrival through ``at_mean_arrival``. Before the tree that gives plain ``-clock`` delays, and a
-script that sets ``::clock_tree_built`` to 1 and sources the file again after clock tree synthesis gets propagated
-clocks and reference pins.
+which holds the constraints by clock and interface, in ps and fF. The flow reads ``flow/mandyas_acl_flow.sdc``, which
+is the functional mode with ``scan_en`` and ``test_mode`` left free. Under case analysis their nets are constant, and
+both ``buffer_ports`` and ``repair_design`` pass them by, although ``scan_en`` reaches all 14,802 scan flops. Left
+free, the nets are buffered and the shift paths are timed and repaired with the rest.
+
+Port delays count from the mean clock arrival through ``at_mean_arrival``. Before the tree that gives plain ``-clock``
+delays. A script that sets ``::clock_tree_built`` to 1 and sources the flow file again after clock tree synthesis gets
+propagated clocks and reference pins.
 
 .. list-table::
    :header-rows: 1
@@ -197,16 +202,19 @@ clocks and reference pins.
 
 Both clocks are timed together with no groups (941 and 1882 ps, both 10 ns in shift), with 28 ps setup and 8 ps hold
 uncertainty. Derates are 5% early and late on cells and nets, and 10% on the SRAMs, whose views are typical only. Every
-input is driven by ``BUFx4_ASAP7_75t_L`` and every output sees 5 fF. The only exception is the case analysis on
-``scan_en`` and ``test_mode``.
+input is driven by ``BUFx4_ASAP7_75t_L`` and every output sees 5 fF. The only exceptions are the case analysis on
+``scan_en`` and ``test_mode`` in the two modes.
 
 Synthesis
 =========
 
 * Slow corner (``CORNER = WC``), LVT first and SLVT allowed, ``ADDER_MAP_FILE`` empty and ``SYNTH_ARGS = -noabc``.
 * ``DONT_USE_CELLS`` and ``MAKE_TRACKS`` are passed on make's command line, since the platform's config overwrites
-  them. The list keeps the platform's bars on ``xp`` cells but names them one by one, so the HB delay cells stay free
-  for hold repair, and adds ``DFFHQx4``, ``DFFLQx4`` and ``DFFASRHQNx1``, which have no scan twin.
+  them. Synthesis, floorplan and placement keep the platform's bar on ``xp`` cells and add ``DFFHQx4``, ``DFFLQx4`` and
+  ``DFFASRHQNx1``, which have no scan twin.
+* The HB delay cells are ``xp`` cells. Freed in synthesis, they were ABC's cheapest buffer, 9,000 of them in the
+  first trial netlist, so they stay barred up to placement. ``ACL_DONT_USE_HOLD`` in ``flow/tech.mk`` names the
+  ``xp`` cells one by one less HB, for the stages that repair hold from the clock tree on.
 * ``flow/tech.mk`` builds the macro list from the three shapes in use and drops ``fakeram_256x128`` from it, so an
   instance of the withdrawn shape has no view and stops synthesis at the hierarchy check.
 
@@ -222,8 +230,8 @@ threshold and ties its SE pin to ``scan_en``. Any other flip-flop or latch stops
   and a flop on neither clock stops the flow.
 * Within a strip the chain runs up and down columns about 6 um wide, an even number of them, so it starts and ends near
   the south edge where its scan pins are.
-* The chains invert, since SDFH has QN only. Each scan port gets a ``BUFx4`` next to its pin, as do ``scan_en`` and
-  ``test_mode``, which ``buffer_ports`` skips because they are under case analysis.
+* The chains invert, since SDFH has QN only. Each scan port gets a ``BUFx4`` next to its pin, because
+  ``buffer_ports`` runs before the chains connect them.
 * The chain order is written to ``3_scan_chains.txt`` beside the databases, one flop a line, for the shift simulation.
 
 Checks
@@ -254,6 +262,66 @@ Checks
 Each bad-input target passes only when the check fails and prints every planted fault. ``make check-flow-tests`` runs
 all three. The logs under ``tests/cases/flow_reports`` are written by hand for the test.
 
+Placed results
+==============
+
+Figures from ``make place`` and ``make place-timing`` on the RTL as of the first complete netlist, with ideal clocks and
+placement parasitics. Timing rests on the SRAMs' typical-only views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells at synthesis
+     - 82,138, of which 14,802 flops and 9,236 ABC buffers
+   * - cells after placement
+     - 78,384 and 9,083 taps, 3.6% SLVT
+   * - cell area, utilization
+     - 12,370 um2, 48.3% of the die with the macros
+   * - setup, functional, slow corner
+     - WNS -6.9 ps, TNS -12.2 ps, 2 endpoints
+   * - hold, functional, fast corner
+     - WNS -13.1 ps, TNS -385.6 ps, 89 endpoints, before any hold repair
+   * - shift mode
+     - setup +5,501 ps at the slow corner, hold +11.7 ps at the fast corner
+   * - scan chains
+     - 15 of 972 or 973 flops on ``clk``, 1 of 209 on ``axi_clk``
+   * - run time on 8 threads
+     - synthesis 2:20, floorplan 1:10, placement 11:00 to 12:00 (global placement 7:15 to 7:30)
+
+The tight cycle is the index logic into the next level's address pins, and it is tightest from an odd (south) level
+to an even (north) one. The worst input slack of each node memory pair is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - into level
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - slack (ps)
+     - 83
+     - -7
+     - 94
+     - 51
+     - 75
+     - 56
+     - 89
+
+The action table inputs have 51 ps. The header window inputs have more than 450 ps.
+
+* Global placement ends short of its routability target (weighted congestion 1.11). A trial global route of the placed
+  database, outside the flow, finished with no overflow and 20% of the tracks in use (M2 and M3 at 32%, M7 at 3%).
+* The logic packs into the west two thirds of the middle band. The walker, key builder and ingress fill the west, and
+  the tree levels' logic lies in columns about 17 um apart, against 28.4 um between the pairs, so the node registers of
+  levels 5 to 7 sit west of their channels. A trial at ``PLACE_DENSITY`` 0.45, to spread that logic over its pairs,
+  ended at WNS -41.9 ps and TNS -5,137 ps with a congestion estimate of 1.15, so the density stays at 0.60.
+
 Sign-off before routing
 =======================
 
@@ -266,3 +334,7 @@ entries in the sign-off configuration:
 * a ``[[macro]]`` entry for each of the three SRAM shapes
 * ``[[inserted]]`` with ``ports = ["scan_in*", "scan_out*"]``, ``hold = { scan_en = 0, test_mode = 0 }`` and
   ``stage = "layout"``
+
+An early run with these entries on the placed database of the table above passed placement (taps), sdc, constrained
+and exceptions in both modes, with 63,176 timed endpoints and one exception. It ran from a copy of the project without
+the locked files beside it, so lock was not compared.

@@ -1,0 +1,39 @@
+.PHONY: help
+help:
+	@echo "make synth        synthesis, build/flow/.../1_synth.odb"
+	@echo "make floorplan    floorplan, scan swap, macros, pins and grid, 2_floorplan.odb"
+	@echo "make place        placement, scan stitch, detailed placement, 3_place.odb"
+
+include flow/flow.mk
+
+# SIGN-OFF
+SIGNOFF_CONFIG = signoff/mandyas_acl.toml
+
+.PHONY: bench early ci model
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+
+# CONTINUOUS INTEGRATION
+# Function first, then the flow through placement and the checks on it.
+ci: bench xprop xprop-bad place check-flow-reports check-floorplan early check-flow-tests
+
+# REFERENCE MODEL
+model:
+	model/pass_count.sh
+
+# FOUR-STATE CHECK
+# The bad input is the RTL with the slot phase's reset removed; the check must fail on it.
+.PHONY: xprop xprop-bad
+
+xprop:
+	scripts/check_xprop.sh rtl
+
+xprop-bad:
+	@rm -rf build/xprop/bad && mkdir -p build/xprop/bad && cp -r rtl build/xprop/bad/
+	@patch -s -d build/xprop/bad -p1 < tests/cases/xprop/lost_phase_reset.patch
+	@if scripts/check_xprop.sh build/xprop/bad/rtl; then echo "xprop-bad: passed a bad input"; exit 1; fi
+	@echo "xprop-bad: failed as it should"

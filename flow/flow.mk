@@ -1,0 +1,127 @@
+# FLOW SET-UP
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+FLOW_CORES ?= 8
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+
+include flow/tech.mk
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mandyas_acl/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/mandyas_acl/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/mandyas_acl/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+# DONT_USE_CELLS and MAKE_TRACKS go on the command line because the platform
+# config overwrites any value that the design config gives them.
+ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS="$(ACL_DONT_USE)" \
+  MAKE_TRACKS=$(CURDIR)/flow/make_tracks.tcl
+ORFS = $(ORFS_BASE) WORK_HOME=$(abspath $(FLOW_WORK)) VERILOG_FILES="$(abspath $(RTL_FILES))"
+
+# STAGE STAMPS
+# A stage runs again when the content of its inputs changes, whatever their
+# dates. Its stamp holds the hash of those inputs, and the stamp of the stage
+# before is one of them.
+define run_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-16); \
+	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, $(FLOW_STAMPS)/$(1) is current"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1) && \
+	  $(ORFS) $(3) && \
+	  echo $$hash > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/tech.mk flow/mandyas_acl.sdc flow/mandyas_acl_flow.sdc
+FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.mk flow/make_tracks.tcl flow/place_pins.tcl \
+  flow/pin_order.cfg flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/place.mk flow/scan_stitch.tcl flow/place_checks.tcl
+
+# STAGES
+.PHONY: synth floorplan place
+
+synth:
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	$(call run_stage,synth,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
+	@cmp -s $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v || cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),do-floorplan)
+
+place: floorplan
+	$(call run_stage,place,$(PLACE_INPUTS),do-place)
+
+# OWN CHECKS
+OPENROAD ?= openroad
+FLOW_TESTS = build/flow-tests
+
+.PHONY: check-floorplan check-flow-reports
+
+check-floorplan: place
+	CHECK_DESIGN=$(FLOW_RESULTS)/3_place.odb CHECK_SETTINGS=flow/floorplan.mk FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+check-flow-reports: place
+	tclsh scripts/check_flow_reports.tcl $(FLOW_LOGS) $(FLOW_REPORTS)
+
+# BAD INPUTS
+# Each own check must fail on its bad input, and for the planted faults.
+define expect_failure
+	@mkdir -p $(FLOW_TESTS)
+	@if $(2) > $(FLOW_TESTS)/$(1).log 2>&1; then \
+	  echo "$(1): passed a bad input, see $(FLOW_TESTS)/$(1).log"; exit 1; fi
+	@for fault in $(3); do \
+	  grep -q -- "$$fault" $(FLOW_TESTS)/$(1).log || { echo "$(1): '$$fault' missing from $(FLOW_TESTS)/$(1).log"; exit 1; }; \
+	done
+	@echo "$(1): failed as it should"
+endef
+
+.PHONY: check-floorplan-bad check-flow-reports-bad check-withdrawn-macro check-flow-tests
+
+check-floorplan-bad:
+	$(call expect_failure,check-floorplan-bad,\
+	  CHECK_DESIGN=tests/cases/check_floorplan/bad_floorplan.def \
+	  CHECK_SETTINGS=tests/cases/check_floorplan/bad_settings.mk FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl,\
+	  "is rotated" "is on the .south. side" "off the M4 tracks" "not a scan flop" \
+	  "MAX_ROUTING_LAYER is M9" "on the top track" "enters the keep-out")
+
+check-flow-reports-bad:
+	$(call expect_failure,check-flow-reports-bad,\
+	  tclsh scripts/check_flow_reports.tcl tests/cases/flow_reports/logs tests/cases/flow_reports/reports,\
+	  "constraint matches nothing" "illegal macro" "unconnected supply:" "unconstrained endpoint" \
+	  "placement left 3 violations")
+
+# The withdrawn shape must stop synthesis, and the same memory built from the
+# allowed shape must pass, so the failure is the macro list's doing.
+WITHDRAWN_CASE = tests/cases/withdrawn_macro
+
+check-withdrawn-macro:
+	@rm -rf $(FLOW_TESTS)/allowed_macro $(FLOW_TESTS)/withdrawn_macro
+	$(ORFS_BASE) WORK_HOME=$(abspath $(FLOW_TESTS)/allowed_macro) DESIGN_NAME=acl_allowed_macro \
+	  VERILOG_FILES=$(CURDIR)/$(WITHDRAWN_CASE)/acl_allowed_macro.v do-yosys-canonicalize \
+	  > $(FLOW_TESTS)/allowed_macro.log 2>&1 || { echo "check-withdrawn-macro: allowed shape refused"; exit 1; }
+	$(call expect_failure,check-withdrawn-macro,\
+	  $(ORFS_BASE) WORK_HOME=$(abspath $(FLOW_TESTS)/withdrawn_macro) DESIGN_NAME=acl_withdrawn_macro \
+	  VERILOG_FILES=$(CURDIR)/$(WITHDRAWN_CASE)/acl_withdrawn_macro.v do-yosys-canonicalize,\
+	  "fakeram_256x128. referenced in module" "is not part of the design")
+
+check-flow-tests: check-floorplan-bad check-flow-reports-bad check-withdrawn-macro
+
+# PLACED TIMING
+# Setup at the slow corner in both modes, hold at the fast corner in both.
+TIMING_VIEWS = func_slow:WC:func func_fast:BC:func shift_slow:WC:shift shift_fast:BC:shift
+
+.PHONY: place-timing
+place-timing: place
+	@for view in $(TIMING_VIEWS); do \
+	  set -- $$(echo $$view | tr : ' '); name=$$1; corner=$$2; mode=$$3; \
+	  $(ORFS) CORNER=$$corner ACL_TIMING_NAME=$$name ACL_TIMING_SDC=$(CURDIR)/flow/mandyas_acl_$$mode.sdc \
+	    RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing_$$name run > /dev/null || exit 1; \
+	  head -4 $(FLOW_REPORTS)/3_timing_$$name.rpt; \
+	done

@@ -1,0 +1,4 @@
+set sdc_mode func
+
+# The flow and signoff both read constraints from the project root.
+source flow/mandyas_acl.sdc
