@@ -353,7 +353,7 @@ clocks at 10 ns (100 MHz scan shift) with ``scan_en`` and ``test_mode`` at 1. Cl
 test enable on ``scan_en``. Scan has 16 chains, 15 in the ``clk`` domain and 1 in the ``axi_clk`` domain, so no chain
 crosses domains.
 
-Floorplan
-=========
+Floorplan and size
+==================
 
 .. include:: floorplan.rst
