@@ -51,7 +51,7 @@ Result
      - 319.68 x 159.84
      - 336.96 x 168.48
    * - cell area (um2)
-     - 11,860
+     - not recorded
      - 12,370
    * - setup WNS / TNS, func, slow (ps)
      - -3.7 / -5.7
