@@ -1,0 +1,68 @@
+# Mandyas-ACL
+
+Mandyas-ACL is the IPv6 and SRv6 extension-header ACL classifier of a provider edge router ASIC, one copy per 200G
+ingress pipeline. It takes the first 128 bytes of each packet as two 512-bit beats, walks the IPv4 header or the IPv6
+extension-header chain (hop-by-hop, destination options, routing type 4 with its active SID, fragment) into a 64-byte
+field vector, builds a 320-bit key under one of 16 formats, walks an eight-level decision tree and returns a 32-bit
+action with the packet's handle. It sustains one packet every two cycles at 1.0625 GHz (531 Mpps). Tables, formats and
+counters are reached over AXI4-Lite. The block is laid out flat in ASAP7 with OpenROAD-flow-scripts and 20 SRAM
+macros.
+
+![placed block, run 01c](doc/layout.png)
+
+*Placed block (run 01c): header window SRAMs at the west end, tree level pairs alternating north and south, action
+SRAMs at the east end, logic in the middle band.*
+
+## Targets
+
+Figures come from commit cac4e45 and the runs named. The block is **not signed off**: the layout stops at placement,
+and the full `signoff` run has not been made yet. Timing before the clock tree uses ideal clocks and the SRAMs'
+typical-only views, so those figures are estimates.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | WNS -6.9 ps, TNS -12.2 ps at placement (estimate) | runs/01, run 01c |
+| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 01c |
+| hold | 8 ps uncertainty, SS and FF | -13.1 ps at FF before any hold repair | run 01c |
+| throughput | at most 2.0 cycles per packet | 2.000 | bench `+test=workload` |
+| key to action | at most 20 cycles | 18 | bench `+test=workload` |
+| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,138 cells at synthesis, 20 macros | run 01 |
+| SLVT share | at most 35% of cells | 3.6% at placement | run 01c |
+| starting utilization | 48% | 48.3% of 336.96 x 168.48 um | run 01c |
+| static IR drop | at most 3% per rail | not measured yet | |
+| port budgets | header 425 ps, results 375 ps, AXI4-Lite 940 ps | constrained; slack after the tree not measured yet | |
+| sign-off | SIGNOFF PASS at every check | lock, design, bench and coverage pass; mutants listed in `signoff/pending` | `make bench` |
+
+## Using it
+
+The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
+platform, Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout.
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the bench, coverage and mutants through `signoff`, the four-state check, the flow through placement, the
+project's floorplan and flow-report checks, `signoff --early` on the placed database, and the bad-input cases of the
+project's own checks. Other targets: `make synth`, `make floorplan`, `make place`, `make place-timing`, `make model`
+(pass-count enumeration of the reference model).
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | Verilog, one module per file, top `mandyas_acl` |
+| `model/` | reference model (SystemVerilog package) and its pass-count enumeration |
+| `tb/` | self-checking testbench, twelve runs, and the SRAM simulation models |
+| `flow/` | ORFS configuration, constraints by mode, floorplan, pin, grid and scan hooks |
+| `scripts/` | the project's own checks and the layout picture |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `doc/` | specification, interface, design review, flow and integration notes |
+| `runs/` | table of runs and a record of each run that decided something |
+| `tests/` | inputs of the project's own checks (`tests/cases/`) and the four-state bench |
+
+## Status
+
+Closed: specification and review table, RTL at full size, reference model and testbench (all twelve runs pass),
+constraints for `func` and `shift`, floorplan, power grid, scan chains and placement. Open: clock trees, routing, GDS,
+the full sign-off run, the hand-off views, and the items in `signoff/pending`.
