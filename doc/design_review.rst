@@ -4,8 +4,8 @@ Design review
 
 The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it. A
 second reading of the plan added five cases (R1 to R5). Each row gives the failing case, its severity, the fix now in the
-specification, and the bench run (``+test=NAME``) or flow run that covers it. The bench runs are described in
-``tb/README.rst`` and the flow runs in ``runs/``.
+specification, and the bench run (``+test=NAME``) or flow run that covers it. The bench runs are described in the
+verification notes and the flow runs in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ specification, and the bench run (``+test=NAME``) or flow run that covers it. Th
      - serious
      - a pass that finds the SID or the L4 fields past its window adds a SID pass or an L4 pass at the chunk that holds
        them. The specification counts the passes of every chain in 128 bytes.
-     - ``exthdr``, and the pass-count enumeration of the reference model
+     - ``extensions``, and the pass-count enumeration of the reference model
    * - 2
      - a reset of one domain replays or loses an AXI handshake, since the toggles of the other side stay set
      - serious
@@ -68,7 +68,7 @@ specification, and the bench run (``+test=NAME``) or flow run that covers it. Th
      - non-first fragments keyed with payload as ports
      - minor
      - the walk stops with ``fragment`` and zero L4 fields
-     - ``exthdr``
+     - ``extensions``
    * - 10
      - the kit's SRAM models OR writes and wipe the array on an unknown address, and one is a stub
      - minor
@@ -78,12 +78,12 @@ specification, and the bench run (``+test=NAME``) or flow run that covers it. Th
      - reads past byte 127 reach the next context
      - minor
      - captured length clamped to 128, every fixed part and field checked against it, no chunk 4 read
-     - ``exthdr``
+     - ``extensions``
    * - 12
      - L3 offsets of 26 to 30 bytes had no path
      - minor
      - the first pass takes the whole offset range
-     - ``exthdr``
+     - ``extensions``
    * - 13
      - ten tree levels cannot meet the 20-cycle budget
      - minor
@@ -120,7 +120,7 @@ specification, and the bench run (``+test=NAME``) or flow run that covers it. Th
      - serious
      - chunk 4 is never read. The SID's last byte is checked against the captured length, and a SID past it is zero with
        ``truncated``.
-     - ``exthdr``
+     - ``extensions``
    * - R2
      - after an odd number of requests, ``axi_aresetn`` alone clears the core's copy before the AXI toggle, which looks
        like a new request and commits half-rewritten staging words
