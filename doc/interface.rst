@@ -102,7 +102,7 @@ Results
 =======
 
 ``res_valid`` is high for one cycle with each result. ``res_handle``, ``res_action`` and ``res_status`` hold the last
-result's values until the next result. Results come in the order in which packets finish their walk,
+result's values until the next result. After a core reset they hold any value until the first result. Results come in the order in which packets finish their walk,
 which differs from arrival order when a packet recirculates. The latency of a packet that ends in its first pass is
 given in the specification (Pipeline, phases and latency).
 
