@@ -5,6 +5,7 @@ help:
 	@echo "make place        placement, scan stitch, detailed placement, 3_place.odb"
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/mandyas_acl.toml

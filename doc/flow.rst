@@ -338,3 +338,77 @@ entries in the sign-off configuration:
 An early run with these entries on the placed database of the table above passed placement (taps), sdc, constrained
 and exceptions in both modes, with 63,176 timed endpoints and one exception. It ran from a copy of the project without
 the locked files beside it, so lock was not compared.
+
+Own checks
+==========
+
+The sign-off command does not trace scan chains, count threshold flavours, look for the withdrawn SRAM shape, judge
+the clock tree's latency and skew or compare the pins with ``flow/pin_order.cfg``. Five scripts in ``scripts/`` do.
+Each takes its inputs as arguments and fails with a message when an input cannot be read or holds nothing to check.
+The make targets are in ``scripts/checks.mk``. ``CHECK_STAGE`` picks the database (``place`` for ``3_place.odb``, the
+default, ``cts`` for ``4_cts.odb`` and ``final`` for ``6_final.odb``), and ``make signoff`` runs all five on the final
+one. Scratch files go to ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target and script
+     - what fails it
+     - bad input
+   * - ``make check-scan-shift``, ``check_scan_shift.sh``
+     - a chain whose bits do not leave ``scan_out`` after exactly its length in ``3_scan_chains.txt``, with one
+       inversion per flop, or a chain file that does not name the netlist's scan flops
+     - ``tests/cases/scan_shift``: chain 3 skips a flop, chain 7 has an inverter, ``scan_out[12]`` is tied low
+   * - ``make check-slvt-share``, ``check_slvt_share.tcl``
+     - more than 35% of the standard cells in SLVT (taps, fill and decap are not counted), a cell of unknown flavour
+     - ``tests/cases/slvt_share``: three SLVT cells of five
+   * - ``make check-withdrawn-absent``, ``check_withdrawn_absent.sh``
+     - ``fakeram_256x128`` in the flow's netlist, among the database's masters or instances, or as a GDS cell, or a
+       GDS that is named and missing
+     - ``tests/cases/withdrawn_absent``: the shape in a netlist, a DEF and a GDS that ``write_gds.py`` writes
+   * - ``make check-clocks``, ``check_clocks.tcl``
+     - no tree, register latency or skew of either clock, an SRAM clocked after the earliest register of its clock
+       that drives it or too long before it, skew between the registers of a crossing path
+     - ``tests/cases/clocks``: a late branch of 16 buffers, two SRAMs, one path each way between the clocks
+   * - ``make check-pin-order``, ``check_pin_order.tcl``
+     - a port on the wrong edge or layer, outside its span by more than a track, out of order, listed twice or not at
+       all, a listed name that is not a port
+     - ``tests/cases/pin_order``: six planted faults
+
+``make check-own`` runs the five checks and ``make check-own-tests`` the five bad inputs. Each bad-input target passes
+only when its check fails and prints every planted fault.
+
+The shift simulation writes the netlist from the database without taps, fill and decap
+(``scripts/write_netlist.tcl``), takes the cell functions from the typical Liberty through Yosys and the clock gate's
+latch model from the four-state check, and runs in Verilator with ``scan_en`` and ``test_mode`` high. Both clocks run,
+``axi_clk`` at half the rate of ``clk`` and rising with it, and each chain gets its own pseudo-random stream. Every
+chain must deliver at least 256 bits as they were sent, inverted once by each flop. A failing chain is searched for
+the delay and polarity that it does have.
+
+The clock check reads the functional constraints at the slow corner, without their OCV derates, with parasitics
+estimated from placement up to the tree and the final SPEF after routing. Its limits stand at the top of the script
+with their reasons: 350 ps of latency, 100 ps of skew at the registers of one clock and on a crossing path, and an SRAM
+clocked no later than the earliest register of its clock that drives it and at most 60 ps before it. The clock check
+fails before the tree, and the withdrawn-shape check fails before the final stage when it is given the GDS.
+
+Results on the placed database
+------------------------------
+
+The checks ran on the placed database of the table under "Placed results".
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - passed: 16 chains, 972 or 973 flops on ``clk`` and 209 on ``axi_clk``, at least 256 bits each, 1 min 50 s
+   * - SLVT share
+     - passed: 2,813 of 78,384 cells (3.6%, 2.4% of the cell area)
+   * - withdrawn shape
+     - netlist (``1_synth.v``) and database (427 masters, 87,487 instances) clean. Fails on the missing ``6_final.gds``,
+       and passes with ``CHECK_GDS=`` empty, which it then states.
+   * - clocks
+     - fails, since the placed database has no tree (``key_builder.capture_clk`` drives 624 clock pins)
+   * - pin order
+     - passed: 748 pins in 20 groups, none outside its span

@@ -1,0 +1,106 @@
+# OWN CHECKS ON A DATABASE
+# CHECK_STAGE names the database: place for 3_place.odb, cts for 4_cts.odb,
+# final for 6_final.odb. The sign-off run takes final.
+CHECK_STAGE ?= place
+CHECK_WORK = build/checks
+CHECK_DATABASE_place = $(FLOW_RESULTS)/3_place.odb
+CHECK_DATABASE_cts = $(FLOW_RESULTS)/4_cts.odb
+CHECK_DATABASE_final = $(FLOW_RESULTS)/6_final.odb
+CHECK_DATABASE = $(CHECK_DATABASE_$(CHECK_STAGE))
+CHECK_NETLIST = $(CHECK_WORK)/$(basename $(notdir $(CHECK_DATABASE))).v
+CHECK_FLOW_NETLIST_place = $(FLOW_RESULTS)/1_synth.v
+CHECK_FLOW_NETLIST_cts = $(FLOW_RESULTS)/1_synth.v
+CHECK_FLOW_NETLIST_final = $(FLOW_RESULTS)/6_final.v
+CHECK_FLOW_NETLIST = $(CHECK_FLOW_NETLIST_$(CHECK_STAGE))
+CHECK_CHAINS = $(FLOW_RESULTS)/3_scan_chains.txt
+CHECK_GDS ?= $(FLOW_RESULTS)/6_final.gds
+CHECK_SDC = flow/mandyas_acl_func.sdc
+PYTHON_EXE ?= python3
+CHECK_ENV = FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE)
+
+# Before the final stage, wire parasitics are estimated from placement with
+# the flow's own layer values. The final database has extracted ones.
+CHECK_PARASITICS_place = flow/set_rc.tcl
+CHECK_PARASITICS_cts = flow/set_rc.tcl
+CHECK_PARASITICS_final = $(FLOW_RESULTS)/6_final.spef
+CHECK_PARASITICS = $(CHECK_PARASITICS_$(CHECK_STAGE))
+
+ifeq ($(CHECK_DATABASE),)
+  $(error CHECK_STAGE is '$(CHECK_STAGE)', not place, cts or final)
+endif
+
+.PHONY: check-scan-shift check-slvt-share check-withdrawn-absent check-clocks check-pin-order check-own
+
+# The simulation netlist is written from the database every time, so it is
+# never older than the database.
+check-scan-shift:
+	$(CHECK_ENV) scripts/write_netlist.tcl $(CHECK_DATABASE) $(CHECK_NETLIST)
+	$(CHECK_ENV) scripts/check_scan_shift.sh $(CHECK_NETLIST) $(CHECK_CHAINS)
+
+check-slvt-share:
+	$(CHECK_ENV) scripts/check_slvt_share.tcl $(CHECK_DATABASE)
+
+# The netlist is the flow's own: the synthesized one up to the tree, the
+# final one after. The GDS is written by the final stage. Give CHECK_GDS= to
+# check the netlist and the database alone, which the verdict then states.
+check-withdrawn-absent:
+	$(CHECK_ENV) scripts/check_withdrawn_absent.sh $(CHECK_FLOW_NETLIST) $(CHECK_DATABASE) $(CHECK_GDS)
+
+check-clocks:
+	$(CHECK_ENV) scripts/check_clocks.tcl $(CHECK_DATABASE) $(CHECK_SDC) $(CHECK_PARASITICS)
+
+check-pin-order:
+	$(CHECK_ENV) scripts/check_pin_order.tcl flow/pin_order.cfg $(CHECK_DATABASE)
+
+check-own: check-scan-shift check-slvt-share check-withdrawn-absent check-clocks check-pin-order
+
+# SIGN-OFF RUN
+SIGNOFF_SCRIPTS += check-scan-shift check-slvt-share check-withdrawn-absent check-clocks check-pin-order
+signoff: export CHECK_STAGE = final
+
+# BAD INPUTS
+# The logs of these cases go to build/checks/bad.
+OWN_CASES = tests/cases
+OWN_TESTS = $(CHECK_WORK)/bad
+
+.PHONY: check-scan-shift-bad check-slvt-share-bad check-withdrawn-absent-bad check-clocks-bad check-pin-order-bad \
+  check-own-tests
+
+check-scan-shift-bad check-slvt-share-bad check-withdrawn-absent-bad check-clocks-bad check-pin-order-bad: \
+  FLOW_TESTS = $(OWN_TESTS)
+
+check-scan-shift-bad:
+	$(call expect_failure,check-scan-shift-bad,\
+	  $(CHECK_ENV) scripts/check_scan_shift.sh $(OWN_CASES)/scan_shift/bad_chains.v $(OWN_CASES)/scan_shift/bad_chains.txt,\
+	  "chain  3 FAIL: bits come out after 2 edges not inverted" "chain  7 FAIL: bits come out after 2 edges inverted" \
+	  "chain 12 FAIL: .* no delay fits" "SCAN FAIL 3 of 16 chains")
+
+check-slvt-share-bad:
+	$(call expect_failure,check-slvt-share-bad,\
+	  $(CHECK_ENV) scripts/check_slvt_share.tcl $(OWN_CASES)/slvt_share/slvt_heavy.def,\
+	  "FAIL 60.0% of 5 cells are SLVT")
+
+check-withdrawn-absent-bad:
+	@mkdir -p $(OWN_TESTS)
+	@$(PYTHON_EXE) $(OWN_CASES)/withdrawn_absent/write_gds.py $(OWN_TESTS)/withdrawn.gds
+	$(call expect_failure,check-withdrawn-absent-bad,\
+	  $(CHECK_ENV) scripts/check_withdrawn_absent.sh $(OWN_CASES)/withdrawn_absent/withdrawn.v \
+	    $(OWN_CASES)/withdrawn_absent/withdrawn.def $(OWN_TESTS)/withdrawn.gds,\
+	  "netlist .* names fakeram_256x128" "FOUND master fakeram_256x128" "FOUND instance action.memory" \
+	  "GDS .* holds a cell fakeram_256x128")
+
+check-clocks-bad:
+	$(call expect_failure,check-clocks-bad,\
+	  $(CHECK_ENV) scripts/check_clocks.tcl $(OWN_CASES)/clocks/bad_tree.def $(OWN_CASES)/clocks/bad_tree.sdc flow/set_rc.tcl,\
+	  "clk reaches a register after" "clk has .* of skew at its registers" \
+	  "SRAM node_memory is clocked .* after" "SRAM action_memory is clocked .* before" \
+	  "skew from clk to axi_clk")
+
+check-pin-order-bad:
+	$(call expect_failure,check-pin-order-bad,\
+	  $(CHECK_ENV) scripts/check_pin_order.tcl $(OWN_CASES)/pin_order/pin_order.cfg $(OWN_CASES)/pin_order/bad_pins.def,\
+	  "f is listed but is not a port" "port e is not listed" "a.1. at 3.000 um is not after" \
+	  "b is on M4" "c is not on the south edge" "d at 19.500 um is outside its span")
+
+check-own-tests: check-scan-shift-bad check-slvt-share-bad check-withdrawn-absent-bad check-clocks-bad \
+  check-pin-order-bad
