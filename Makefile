@@ -20,7 +20,8 @@ early: place
 
 # CONTINUOUS INTEGRATION
 # Function first, then the flow through placement and the checks on it.
-ci: bench xprop xprop-bad place check-flow-reports check-floorplan early check-flow-tests
+ci: bench xprop xprop-bad place check-flow-reports check-floorplan early check-flow-tests \
+  check-scan-shift check-slvt-share check-pin-order check-own-tests
 
 # REFERENCE MODEL
 model:
