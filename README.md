@@ -15,7 +15,7 @@ SRAMs at the east end, logic in the middle band.*
 
 ## Targets
 
-Figures come from commit cac4e45 and the runs named. The block is **not signed off**: the layout stops at placement,
+Figures come from the commits and runs named. The block is **not signed off**: the layout stops at placement,
 and the full `signoff` run has not been made yet. Timing before the clock tree uses ideal clocks and the SRAMs'
 typical-only views, so those figures are estimates.
 
@@ -31,7 +31,7 @@ typical-only views, so those figures are estimates.
 | starting utilization | 48% | 48.3% of 336.96 x 168.48 um | run 01c |
 | static IR drop | at most 3% per rail | not measured yet | |
 | port budgets | header 425 ps, results 375 ps, AXI4-Lite 940 ps | constrained; slack after the tree not measured yet | |
-| sign-off | SIGNOFF PASS at every check | lock, design, bench and coverage pass; mutants listed in `signoff/pending` | `make bench` |
+| sign-off | SIGNOFF PASS at every check | lock, design, bench, coverage (100% lines, 99.3% branches) and mutants (28 of 30, 20 of 20) pass; the rest not run yet | `make bench`, commit b6f9991 |
 
 ## Using it
 
@@ -42,9 +42,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the bench, coverage and mutants through `signoff`, the four-state check, the flow through placement, the
-project's floorplan and flow-report checks, `signoff --early` on the placed database, and the bad-input cases of the
-project's own checks. Other targets: `make synth`, `make floorplan`, `make place`, `make place-timing`, `make model`
+It runs the bench and mutants through `signoff`, the four-state check, the flow through placement, the project's
+floorplan, flow-report, scan-shift, SLVT and pin-order checks on the placed database, `signoff --early` on it, and the
+bad-input cases of the project's own checks. Other targets: `make synth`, `make floorplan`, `make place`, `make place-timing`, `make model`
 (pass-count enumeration of the reference model).
 
 ## Layout of the repository
