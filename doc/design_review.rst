@@ -143,3 +143,18 @@ verification notes and the flow runs in ``runs/``.
      - serious
      - the root is registered with the format on one edge and travels with the key
      - ``tables``
+
+Later findings
+==============
+
+These came from mutant runs and reading the finished RTL, not from the review. None changes the function.
+
+* Only contexts 0 to 7 are ever allocated. A walk holds one context, at most 8 walks are in progress, and the lowest
+  free context is taken first, so the 32-context free map never runs short and its upper 24 entries stay free. The
+  header window keeps 32 contexts because 64 rows is the smallest shape of the 256-bit macro. A mutant that frees the
+  wrong context survives for this reason.
+* The L4 "inside the window" flag of a SID or fragment pass cannot matter for UDP: after an 8-byte fragment header the
+  UDP header always lies inside the window, and a SID is left to its own pass only at byte 81 or later, where the
+  window runs past the captured length. The mutant on that flag survives.
+* The 4-cycle hold-off of the core side of the handshake is never seen at the ports within the minimum reset lengths,
+  because the AXI side's own hold-off already covers it. It is kept because the specification states it.
