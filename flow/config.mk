@@ -22,3 +22,5 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 # LATER STAGES
 include $(ACL_ROOT)/flow/floorplan.mk
 include $(ACL_ROOT)/flow/place.mk
+include $(ACL_ROOT)/flow/cts.mk
+include $(ACL_ROOT)/flow/route.mk

@@ -13,13 +13,18 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 
 # DONT_USE_CELLS and MAKE_TRACKS go on the command line because the platform
 # config overwrites any value that the design config gives them.
-ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   NUM_CORES=$(FLOW_CORES) \
-  DONT_USE_CELLS="$(ACL_DONT_USE)" \
   MAKE_TRACKS=$(CURDIR)/flow/make_tracks.tcl
+ORFS_BASE = $(ORFS_COMMON) DONT_USE_CELLS="$(ACL_DONT_USE)"
 ORFS = $(ORFS_BASE) WORK_HOME=$(abspath $(FLOW_WORK)) VERILOG_FILES="$(abspath $(RTL_FILES))"
+
+# From the clock tree on, the HB delay cells are free for hold repair and
+# every step times the slow and the fast corner together.
+ORFS_HOLD = $(ORFS_COMMON) DONT_USE_CELLS="$(ACL_DONT_USE_HOLD)" CORNERS="WC BC" \
+  WORK_HOME=$(abspath $(FLOW_WORK)) VERILOG_FILES="$(abspath $(RTL_FILES))"
 
 # STAGE STAMPS
 # A stage runs again when the content of its inputs changes, whatever their
@@ -32,7 +37,7 @@ define run_stage
 	  echo "$(1): inputs unchanged, $(FLOW_STAMPS)/$(1) is current"; \
 	else \
 	  rm -f $(FLOW_STAMPS)/$(1) && \
-	  $(ORFS) $(3) && \
+	  $(or $(4),$(ORFS)) $(3) && \
 	  echo $$hash > $(FLOW_STAMPS)/$(1); \
 	fi
 endef
@@ -41,9 +46,12 @@ SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/tech.mk flow/mandyas_acl.sdc flo
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.mk flow/make_tracks.tcl flow/place_pins.tcl \
   flow/pin_order.cfg flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/place.mk flow/scan_stitch.tcl flow/place_checks.tcl
+CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts.mk flow/set_rc.tcl flow/cts_macros.tcl flow/cts_repair.tcl
+ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/route.mk
+FINAL_INPUTS = $(FLOW_STAMPS)/route flow/final_figures.tcl
 
 # STAGES
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts route final
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
@@ -55,6 +63,15 @@ floorplan: synth
 
 place: floorplan
 	$(call run_stage,place,$(PLACE_INPUTS),do-place)
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),do-cts,$(ORFS_HOLD))
+
+route: cts
+	$(call run_stage,route,$(ROUTE_INPUTS),do-route,$(ORFS_HOLD))
+
+final: route
+	$(call run_stage,final,$(FINAL_INPUTS),do-final do-gds,$(ORFS_HOLD))
 
 # OWN CHECKS
 OPENROAD ?= openroad
@@ -125,3 +142,19 @@ place-timing: place
 	    RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing_$$name run > /dev/null || exit 1; \
 	  head -4 $(FLOW_REPORTS)/3_timing_$$name.rpt; \
 	done
+
+# SIGN-OFF RUN
+# Every stage from a clean checkout to GDS, then every check of the sign-off
+# command in both modes, then the project's own checks that the command does
+# not run, given as make targets. A failure does not stop the later checks.
+SIGNOFF_SCRIPTS ?=
+
+.PHONY: signoff
+signoff: final
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) || failed="signoff"; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: passed"

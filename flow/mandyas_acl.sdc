@@ -23,6 +23,14 @@ if { $sdc_mode ne "flow" } {
   # Scan enable and test mode are static in each mode: low for functional
   # timing, high for scan shift.
   set_case_analysis [expr { $sdc_mode eq "shift" }] [get_ports {scan_en test_mode}]
+} else {
+  # They change only around scan shift, whose clock is 10 ns, so in the flow
+  # their paths get ten clock cycles for setup, with hold kept at the launch
+  # edge. At one cycle the clock gates' SE pins, which are clocked early in
+  # the tree, fail setup by 280 ps and draw repair for nothing. Both counts
+  # are in cycles of the capturing clock, which may be axi_clk.
+  set_multicycle_path -setup -end 10 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode}]
 }
 
 # DRIVERS AND LOADS

@@ -2,3 +2,11 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 01a,207aa50,place,-3.7,-5.7,-11.5,0,,,plan outline 319.68 x 159.84 um at 53% utilization; trial global route 0 overflow
 01b,207aa50,place,-41.9,-5137,,,,,placement density 0.45 spreads the tree logic and loses 35 ps; not kept
 01c,d881fa4,place,-6.9,-12.2,-13.1,,,12370,outline 336.96 x 168.48 um re-derived at 48%; density 0.60
+02,d881fa4,cts,-276.9,-380945,-152.5,,,12634,clock tree trial on the placed database before repair; scan_en to clock gate SE checks dominate
+03,158d70e,cts,1.6,,-8419.9,,,,stopped in hold repair; flow-mode hold multicycle from scan_en counted in clk cycles
+04,6a0faa9,cts,1.6,0,-46.2,,,,after repair on placement parasitics; 11 hold buffers and 124 resized cells in that step
+04,6a0faa9,grt,0.15,0,6.6,0,,,after repair on global route parasitics
+04,6a0faa9,final,-22.1,-52.4,-3.3,0,3,13597,sign-off figures (setup SS; hold FF); 9725 hold cells with 301 on SRAM inputs; 3 V7.M7.EN.1 markers; SIGNOFF FAIL
+02,d881fa4,cts,-276.9,-380945,-152.5,,,12634,tree and SRAM clock hook on the placed database before repair; scan_en to clock gate SE checks dominate
+03,d881fa4,cts,1.6,0,-8419.9,,,,stopped in hold repair; flow-mode hold multicycle from scan_en counted in the wrong clock
+04,d881fa4,route,,,,0,0,13597,first full pass: router ends with 0 violations; 9725 hold cells (301 on macro inputs); clk latency 296 to 522 ps at WC; sign-off run not finished
