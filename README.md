@@ -8,28 +8,28 @@ action with the packet's handle. It sustains one packet every two cycles at 1.06
 counters are reached over AXI4-Lite. The block is laid out flat in ASAP7 with OpenROAD-flow-scripts and 20 SRAM
 macros.
 
-![placed block, run 01c](doc/layout.png)
+![routed block, run 04](runs/04_first_pass_layout.png)
 
-*Placed block (run 01c): header window SRAMs at the west end, tree level pairs alternating north and south, action
+*Routed block (run 04): header window SRAMs at the west end, tree level pairs alternating north and south, action
 SRAMs at the east end, logic in the middle band.*
 
 ## Targets
 
-Figures come from the commits and runs named. The block is **not signed off**: the layout stops at placement,
-and the full `signoff` run has not been made yet. Timing before the clock tree uses ideal clocks and the SRAMs'
+Figures come from the commits and runs named. The block is **not signed off**: the first full pass (run 04) is routed with
+GDS, and its `signoff` run fails on the items listed in `signoff/pending`. Timing before the clock tree uses ideal clocks and the SRAMs'
 typical-only views, so those figures are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | WNS -6.9 ps, TNS -12.2 ps at placement (estimate) | runs/01, run 01c |
+| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | routed: WNS -22.1 ps, TNS -52.4 ps (estimate) | run 04 |
 | AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 01c |
-| hold | 8 ps uncertainty, SS and FF | -13.1 ps at FF before any hold repair | run 01c |
+| hold | 8 ps uncertainty, SS and FF | routed: -3.3 ps at FF, -5.1 ps at SS; 9,725 hold cells, 301 on macro inputs | run 04 |
 | throughput | at most 2.0 cycles per packet | 2.000 | bench `+test=workload` |
 | key to action | at most 20 cycles | 18 | bench `+test=workload` |
 | size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,138 cells at synthesis, 20 macros | run 01 |
-| SLVT share | at most 35% of cells | 3.6% at placement | run 01c |
+| SLVT share | at most 35% of cells | 3.4% routed (own check) | run 04 |
 | starting utilization | 48% | 48.3% of 336.96 x 168.48 um | run 01c |
-| static IR drop | at most 3% per rail | not measured yet | |
+| static IR drop | at most 3% per rail | not measured: the final netlist did not read (pending) | run 04 |
 | port budgets | header 425 ps, results 375 ps, AXI4-Lite 940 ps | constrained; slack after the tree not measured yet | |
 | sign-off | SIGNOFF PASS at every check | lock, design, bench, coverage (100% lines, 99.3% branches) and mutants (28 of 30, 20 of 20) pass; the rest not run yet | `make bench`, commit b6f9991 |
 
@@ -64,5 +64,6 @@ bad-input cases of the project's own checks. Other targets: `make synth`, `make 
 ## Status
 
 Closed: specification and review table, RTL at full size, reference model and testbench (all twelve runs pass),
-constraints for `func` and `shift`, floorplan, power grid, scan chains and placement. Open: clock trees, routing, GDS,
-the full sign-off run, the hand-off views, and the items in `signoff/pending`.
+constraints for `func` and `shift`, floorplan, power grid, scan chains and placement. First full pass routed with 0 router violations and GDS. Open: the clock spread
+(226 ps skew), timing repair after routing, the M7 strap end enclosure, the hand-off views, RTL freeze, and the items
+in `signoff/pending`.
