@@ -26,8 +26,20 @@ set m7_pitch [expr { 28 * $m7_triple / double($dbu) }]
 add_pdn_stripe -grid core -layer M7 -width [expr { [$m7 getWidth] / double($dbu) }] \
   -spacing [expr { [$m7 getSpacing] / double($dbu) }] -pitch $m7_pitch -offset $m7_offset
 
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 4.0
+# M8 and M9 pairs are centred in the core so that every pair lies whole
+# inside it. A pair cut by the core edge leaves a V7 at the very end of an M7
+# strap, without the line-end enclosure that the DRC deck wants (V7.M7.EN.1).
+set core [$block getCoreArea]
+set mesh_width 1.6
+set mesh_spacing 2.0
+set mesh_pitch 20.0
+set mesh_pair [expr { 2 * $mesh_width + $mesh_spacing }]
+foreach { layer span } [list M8 [expr { [$core dy] / double($dbu) }] M9 [expr { [$core dx] / double($dbu) }]] {
+  set pairs [expr { int(($span - $mesh_pair) / $mesh_pitch) + 1 }]
+  set offset [expr { ($span - ($pairs - 1) * $mesh_pitch - $mesh_pair) / 2.0 }]
+  add_pdn_stripe -grid core -layer $layer -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset [format %.3f $offset]
+}
 
 # Cut pitches keep V6 and V8 arrays at the spacing that the DRC deck wants,
 # which is wider than pdngen's default array.
