@@ -3,6 +3,13 @@ help:
 	@echo "make synth        synthesis, build/flow/.../1_synth.odb"
 	@echo "make floorplan    floorplan, scan swap, macros, pins and grid, 2_floorplan.odb"
 	@echo "make place        placement, scan stitch, detailed placement, 3_place.odb"
+	@echo "make cts          clock trees, SRAM and clock gate taps, repair, 4_cts.odb"
+	@echo "make route        global and detailed routing, 5_route.odb"
+	@echo "make eco          repair on the extracted routed block, 5_route.odb again"
+	@echo "make final        fill, final report and GDS, 6_final.*"
+	@echo "make views        hand-off views of the routed block, build/views/"
+	@echo "make signoff      every stage, then signoff and the own checks"
+	@echo "make ci           the CI checks"
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -12,8 +19,9 @@ SIGNOFF_CONFIG = signoff/mandyas_acl.toml
 
 .PHONY: bench early ci model
 
+# Coverage joins the bench from RTL freeze on.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb

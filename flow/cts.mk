@@ -2,7 +2,7 @@
 # Wire RC for every stage from here on, clock wires on M5.
 export LAYER_PARASITICS_FILE = $(ACL_ROOT)/flow/set_rc.tcl
 
-export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL = $(ACL_ROOT)/flow/cts_macros.tcl
 export POST_CTS_TCL = $(ACL_ROOT)/flow/cts_repair.tcl
 

@@ -7,118 +7,279 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Register clock pin latencies at the slow corner in ps, by instance.
-proc register_latencies { clock corner } {
-  lassign [::clock_arrival::measure $clock] name pins means
-  set latencies {}
-  dict for { pin corners } $pins {
-    dict set latencies [sta::sta_to_db_inst [$pin instance]] [sta::time_sta_ui [dict get $corners $corner]]
+# TAPS ON THE TREE
+# Clock gates and SRAMs are hung on the built tree by hand. Each needs a tap,
+# which is a pin of an ungated net of its clock's tree, near it and with the
+# arrival that brings its registers or its own clock pin to the time wanted.
+# A tap is a load pin of such a net, with its place and its arrival at the
+# slow corner in ps.
+proc rise_arrival { pin } {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc pin_location { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc ungated_tree_nets { clock } {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm [get_name [get_property [get_clocks $clock] sources]]] getNet]
+  set nets [list $root]
+  set pending [list $root]
+  while { [llength $pending] } {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if { ![$load isInputSignal] || ![regexp {^BUFx} [[$inst getMaster] getName]] } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" && $output ni $nets } {
+        lappend nets $output
+        lappend pending $output
+      }
+    }
   }
-  return $latencies
+  return $nets
+}
+
+proc tree_taps { clock } {
+  set taps {}
+  foreach net [ungated_tree_nets $clock] {
+    foreach load [$net getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      lassign [pin_location $load] x y
+      set name [$load getName]
+      lappend taps [list $net $x $y [rise_arrival $name] $name]
+    }
+  }
+  return $taps
+}
+
+# The tap within the radius whose arrival, plus an allowance for the stub
+# wire, comes closest to the time wanted. With "before", a tap that would
+# pass the time wanted is taken only if none is earlier.
+proc choose_tap { taps x y wanted radius side } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_cost inf
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival
+    set distance [expr { hypot($tap_x - $x, $tap_y - $y) / $dbu }]
+    if { $distance > $radius } {
+      continue
+    }
+    set time [expr { $arrival + 0.15 * $distance }]
+    set cost [expr { abs($time - $wanted) }]
+    if { $side eq "before" && $time > $wanted } {
+      set cost [expr { $cost + 1000.0 }]
+    }
+    if { $cost < $best_cost } {
+      set best [linsert $tap end $time]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Tree buffers left without loads after a move are taken out, up the chain.
+proc remove_idle_buffers { net } {
+  set block [ord::get_db_block]
+  while { $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if { ![regexp {^BUFx} [[$driver getMaster] getName]] } {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Mean register latency behind each clock gate, and of every register of
+# each clock, at the slow corner in ps.
+proc gate_latencies {} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      set sum 0.0
+      set count 0
+      set pending [list [[$inst findITerm GCLK] getNet]]
+      while { [llength $pending] } {
+        set pending [lassign $pending net]
+        if { $net eq "NULL" } {
+          continue
+        }
+        foreach load [$net getITerms] {
+          set cell [$load getInst]
+          if { [regexp {^BUFx} [[$cell getMaster] getName]] && [$load isInputSignal] } {
+            lappend pending [[$cell findITerm Y] getNet]
+          } elseif { [$load isClocked] } {
+            set sum [expr { $sum + [rise_arrival [$load getName]] }]
+            incr count
+          }
+        }
+      }
+      if { $count } {
+        dict set gates $inst [expr { $sum / $count }]
+      }
+    }
+  }
+  return $gates
+}
+
+proc median_register_latency { clock } {
+  set times {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if { ![string match ICG* [[[$pin instance] cell] name]] && ![string match fakeram* [[[$pin instance] cell] name]] } {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  set times [lsort -real $times]
+  return [lindex $times [expr { [llength $times] / 2 }]]
+}
+
+# CLOCK GATES ON THE TREE
+# The tree builder sees a clock gate as a sink with the delay of the tree
+# below it, and balances small gated branches coarsely: a gate of 26
+# registers was tapped at a leaf and its registers clocked 180 ps after the
+# median. A gate whose registers miss the median of their clock by more than
+# 12 ps is moved to a tap that is earlier or later by that much. The delay of
+# the branch below the gate does not change with the move.
+set gate_radius 50.0
+set taps {}
+set left_nets {}
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  set moved 0
+  set medians {}
+  foreach clock {clk axi_clk} {
+    dict set medians $clock [median_register_latency $clock]
+    dict set taps $clock [tree_taps $clock]
+  }
+  dict for { gate mean } [gate_latencies] {
+    set clock_pin [$gate findITerm CLK]
+    set clocks [get_property [get_pins [$clock_pin getName]] clocks]
+    if { [llength $clocks] != 1 } {
+      utl::warn FLW 780 "[$gate getName] is reached by [llength $clocks] clocks, left where it is"
+      continue
+    }
+    set clock [get_name [lindex $clocks 0]]
+    set error [expr { $mean - [dict get $medians $clock] }]
+    if { abs($error) <= 12.0 } {
+      continue
+    }
+    set old_net [$clock_pin getNet]
+    set arrival [rise_arrival [$clock_pin getName]]
+    lassign [pin_location $clock_pin] x y
+    set tap [choose_tap [dict get $taps $clock] $x $y [expr { $arrival - $error }] $gate_radius any]
+    if { $tap eq "" } {
+      continue
+    }
+    lassign $tap net tap_x tap_y tap_arrival tap_name tap_time
+    if { $net eq $old_net || abs($error) - abs($tap_time - $arrival + $error) < 8.0 } {
+      continue
+    }
+    $clock_pin connect $net
+    lappend left_nets [$old_net getName]
+    incr moved
+    utl::info FLW 777 [format "%s: registers %+.1f ps from the %s median, clock pin %.1f ps, moved to %s at %.1f ps" \
+      [$gate getName] $error $clock $arrival $tap_name $tap_arrival]
+  }
+  utl::info FLW 778 "clock gate round $round: $moved gates moved"
+}
+
+# Taps are read once a round, so the buffers that a move left idle are taken
+# out only after the last round.
+foreach name [lsort -unique $left_nets] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" } {
+    remove_idle_buffers $net
+  }
 }
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM clock pin joins an ungated net of the tree near it. The net is the
-# latest whose arrival is no later than the earliest register that drives the
-# SRAM's inputs, so no SRAM is clocked after its drivers and the address
-# path, which is the tight cycle, loses as little as it can. Where no net
-# nearby is that early, the earliest one nearby is taken, or the nearest
-# net if none is within reach, and hold repair covers the rest.
-set latency [register_latencies clk $slow_corner]
-
-# Arrival of the rising clock edge at a pin at the slow corner, in ps.
-proc rise_arrival { pin clock corner } {
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  set arrivals [::clock_arrival::at_vertex $vertex rise 1]
-  return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
-}
-
-# Every net of the tree that no clock gate lies on, from the port down
-# through buffers, with the arrival at its driver.
-set clk_root [[$block findBTerm [get_name [get_property [get_clocks clk] sources]]] getNet]
-set tree_nets [dict create $clk_root 0.0]
-set pending [list $clk_root]
-while { [llength $pending] } {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach load [$net getITerms] {
-    set inst [$load getInst]
-    if { ![$load isInputSignal] || ![regexp {^BUFx} [[$inst getMaster] getName]] } {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if { $output ne "NULL" && ![dict exists $tree_nets $output] } {
-      dict set tree_nets $output [rise_arrival [$inst getName]/Y clk $slow_corner]
-      lappend pending $output
-    }
-  }
-}
-set net_radius [expr { 80.0 * $dbu }]
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from a tap
+# of the ungated tree. The tap is chosen so that the SRAM is clocked up to
+# 10 ps before the earliest clk register that drives its inputs (the AXI
+# staging words are on axi_clk and held while the core writes them): never after it,
+# so every SRAM input keeps the hold margin of a register to register path,
+# and not much before it, because the address path is the tight cycle.
+# Hung straight on a leaf net, an SRAM slowed that net's registers by up to
+# 80 ps and their clock slew past the limit.
+estimate_parasitics -placement
+set clk_taps [tree_taps clk]
+set sram_radius 60.0
+set sram_buffers {}
+set sram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 foreach iterm $::acl_macro_clock_pins {
   set inst [$iterm getInst]
   set name [$inst getName]
-  set pin_box [$iterm getBBox]
-  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
-  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-
-  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-  if { [llength $inputs] == 0 } {
-    utl::error FLW 775 "no input pins found for $name"
-  }
-  set drivers [get_fanin -to $inputs -flat -only_cells -startpoints_only]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && name != clk"]
   set earliest inf
-  foreach driver $drivers {
-    set driver [sta::sta_to_db_inst $driver]
-    if { [dict exists $latency $driver] } {
-      set earliest [expr { min($earliest, [dict get $latency $driver]) }]
+  foreach driver [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
+    if { [string match ICG* [get_property $driver ref_name]] } {
+      continue
+    }
+    foreach pin [[sta::sta_to_db_inst $driver] getITerms] {
+      if { [[$pin getMTerm] getName] ne "CLK" } {
+        continue
+      }
+      set clocks [get_property [get_pins [$pin getName]] clocks]
+      if { [llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk" } {
+        set earliest [expr { min($earliest, [rise_arrival [$pin getName]]) }]
+      }
     }
   }
+  if { $earliest == inf } {
+    utl::error FLW 775 "no clocked driver found for $name"
+  }
+  lassign [pin_location $iterm] x y
+  set tap [choose_tap $clk_taps $x $y [expr { $earliest - 10.0 - 25.0 }] $sram_radius before]
+  if { $tap eq "" } {
+    utl::error FLW 776 [format "no tap of the clk tree within %.0f um of %s" $sram_radius $name]
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_clock_buffer]
+  $buffer setLocation [expr { $x - [$sram_buffer_master getWidth] - $dbu }] $y
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block ${name}_clock]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $tap 0]
+  [$buffer findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+  dict set sram_buffers $name [list $iterm $earliest]
+}
 
-  set chosen ""
-  set chosen_time -inf
-  set earliest_net ""
-  set earliest_net_time inf
-  set nearest_net ""
-  set nearest_distance inf
-  dict for { net time } $tree_nets {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr { hypot($x - $pin_x, $y - $pin_y) }]
-    if { $distance < $nearest_distance } {
-      set nearest_net $net
-      set nearest_distance $distance
-      set nearest_time $time
-    }
-    if { $distance > $net_radius } {
-      continue
-    }
-    if { $time <= $earliest && $time > $chosen_time } {
-      set chosen $net
-      set chosen_time $time
-    }
-    if { $time < $earliest_net_time } {
-      set earliest_net $net
-      set earliest_net_time $time
+# Second round: an SRAM still clocked after its earliest driver, or more
+# than 30 ps before it, moves its buffer's input to a better tap.
+estimate_parasitics -placement
+foreach { name record } $sram_buffers {
+  lassign $record iterm earliest
+  set arrival [rise_arrival $name/clk]
+  set error [expr { $arrival - ($earliest - 10.0) }]
+  if { $error > 10.0 || $error < -20.0 } {
+    set buffer_input [[$block findInst ${name}_clock_buffer] findITerm A]
+    set old_net [$buffer_input getNet]
+    lassign [pin_location $buffer_input] x y
+    set tap [choose_tap $clk_taps $x $y [expr { [rise_arrival [$buffer_input getName]] - $error }] $sram_radius before]
+    if { $tap ne "" && [lindex $tap 0] ne $old_net } {
+      $buffer_input connect [lindex $tap 0]
     }
   }
-  if { $chosen eq "" } {
-    set chosen $earliest_net
-    set chosen_time $earliest_net_time
-  }
-  if { $chosen eq "" } {
-    set chosen $nearest_net
-    set chosen_time $nearest_time
-    utl::warn FLW 776 [format "no ungated clock net within %.0f um of %s, the nearest is %.0f um away" \
-      [expr { $net_radius / $dbu }] $name [expr { $nearest_distance / $dbu }]]
-  }
-  $iterm connect $chosen
-  utl::info FLW 773 [format "%s on %s, arrival %.1f ps, earliest driver %.1f ps" \
-    $name [$chosen getName] $chosen_time $earliest]
 }
 estimate_parasitics -placement
+foreach { name record } $sram_buffers {
+  lassign $record iterm earliest
+  utl::info FLW 773 [format "%s clocked at %.1f ps, earliest driver %.1f ps" $name [rise_arrival $name/clk] $earliest]
+}
+foreach clock {clk axi_clk} {
+  utl::info FLW 779 [format "%s: median register latency %.1f ps" $clock [median_register_latency $clock]]
+}
 
 # CLOCK BALANCE
 # clk and axi_clk are timed together, so the smaller tree gets delay at its

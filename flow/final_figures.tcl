@@ -1,6 +1,12 @@
 source /opt/signoff/sdc.tcl
 
 set block [ord::get_db_block]
+
+# The final report reads the SPEF once, which serves the first corner only.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
 set report [open $::env(REPORTS_DIR)/6_figures.rpt w]
 
 # HOLD CELLS

@@ -48,10 +48,11 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.mk flow/make_tracks.tcl f
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/place.mk flow/scan_stitch.tcl flow/place_checks.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts.mk flow/set_rc.tcl flow/cts_macros.tcl flow/cts_repair.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/route.mk
-FINAL_INPUTS = $(FLOW_STAMPS)/route flow/final_figures.tcl
+ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl
+FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_figures.tcl
 
 # STAGES
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route eco final
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
@@ -70,7 +71,14 @@ cts: place
 route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),do-route,$(ORFS_HOLD))
 
-final: route
+# Repair on the extracted parasitics of the routed block, written back as
+# 5_route.odb for the final stage. It reads the router's own 5_3_fillcell.odb,
+# so it can run again without routing again.
+eco: route
+	$(call run_stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  && grep -q 'FLW-079[23]' $(FLOW_LOGS)/5_4_eco.log,$(ORFS_HOLD))
+
+final: eco
 	$(call run_stage,final,$(FINAL_INPUTS),do-final do-gds,$(ORFS_HOLD))
 
 # OWN CHECKS
@@ -158,3 +166,41 @@ signoff: final
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: passed"
+
+# HAND-OFF VIEWS
+# views-only writes the views of the routed database in VIEWS_RESULTS without
+# running the flow. Each OpenROAD run is a session of its own: one per
+# Liberty corner, one per constraint mode and one for the abstract.
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_OUT ?= build/views
+VIEWS_LOGS ?= build/views_logs
+VIEWS_RUNS = ss tt ff func shift abstract
+VIEWS_FILES = mandyas_acl.gds mandyas_acl.v mandyas_acl.spef mandyas_acl.lef \
+  mandyas_acl_ss.lib mandyas_acl_tt.lib mandyas_acl_ff.lib mandyas_acl_func.sdc mandyas_acl_shift.sdc \
+  mandyas_acl_pin_order.cfg
+
+.PHONY: views views-only
+
+views: final
+	@$(MAKE) --no-print-directory views-only
+
+views-only:
+	@mkdir -p $(VIEWS_OUT) $(VIEWS_LOGS)
+	@rm -f $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES))
+	@failed=""; \
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_OUT)/mandyas_acl.gds || failed="gds"; \
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_OUT)/mandyas_acl.spef || failed="$$failed spef"; \
+	cp flow/pin_order.cfg $(VIEWS_OUT)/mandyas_acl_pin_order.cfg || failed="$$failed pin_order"; \
+	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) scripts/write_netlist.tcl $(VIEWS_RESULTS)/6_final.odb \
+	  $(VIEWS_OUT)/mandyas_acl.v > $(VIEWS_LOGS)/netlist.log 2>&1 || failed="$$failed netlist"; \
+	for run in $(VIEWS_RUNS); do \
+	  echo "views: $$run, log $(VIEWS_LOGS)/$$run.log"; \
+	  VIEWS_RUN=$$run VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_OUT=$(VIEWS_OUT) \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/write_views.tcl > $(VIEWS_LOGS)/$$run.log 2>&1 \
+	    || failed="$$failed $$run"; \
+	done; \
+	for file in $(VIEWS_FILES); do \
+	  test -s $(VIEWS_OUT)/$$file || failed="$$failed $$file"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views: failed or missing:$$failed"; exit 1; fi; \
+	echo "views: $(words $(VIEWS_FILES)) views in $(VIEWS_OUT)"

@@ -1,0 +1,138 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+
+# CONSTRAINTS AND PARASITICS OF THE ROUTED BLOCK
+# The port budgets are read again from the routed tree. Both corners get the
+# extracted parasitics, each by its own read_spef, since one read serves only
+# the first corner and left fast corner hold a few ps off.
+set ::clock_tree_built 1
+read_sdc $::env(ACL_FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+proc report_state { label } {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  utl::info FLW 791 [format "%s: setup %.1f ps (%d endpoints), hold %.1f ps (%d endpoints), slew %d, capacitance %d" \
+    $label $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min] $slews $caps]
+  return [expr { $setup < 0 || $hold < 0 || $slews > 0 || $caps > 0 }]
+}
+
+set dirty [report_state "routed"]
+if { !$dirty } {
+  utl::info FLW 792 "nothing to repair, the routed database is kept"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+
+# CELL STATE BEFORE THE REPAIR
+# A net is routed again when a cell on it is new, resized or moved. Pin
+# swaps, gate cloning and buffer removal change nets without changing cells,
+# so they are left out of the repair.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set net_pins {}
+foreach net [$block getNets] {
+  dict set net_pins [$net getName] [llength [$net getITerms]]
+}
+
+# REPAIR
+# Slew and capacitance first, then setup and hold at both corners together.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+detailed_placement
+check_placement -verbose
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if { [dict exists $before $name] && [dict get $before $name] eq $state } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![$net isSpecial] && (![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]]) } {
+    dict set touched $name $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 793 "[dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The global router of a fresh session guides every net, and the detailed
+# router then routes every net over its own wires (1.5 million markers in a
+# trial). Only the changed nets keep their guides.
+foreach net [$block getNets] {
+  if { ![dict exists $touched [$net getName]] } {
+    $net clearGuides
+  }
+}
+
+# DETAILED ROUTE OF THE CHANGED NETS
+# The router takes the settings of the route stage.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+if { [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log] } {
+  repair_antennas
+  detailed_route {*}$route_args
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+}
+if { ![design_is_routed] } {
+  error "the repair left unrouted nets"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# TIMING AFTER THE REPAIR
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_state "repaired"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
