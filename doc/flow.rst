@@ -31,6 +31,21 @@ paths relative to it. The work folder is ``build/flow``.
    * - ``make place-timing``
      - reports ``3_timing_*.rpt``
      - setup at the slow corner, hold at the fast corner, both modes
+   * - ``make cts``
+     - ``4_cts.odb``
+     - clock trees, clock gate and SRAM taps, root balance, repair at both corners
+   * - ``make route``
+     - ``5_route.odb``
+     - global route with repair, detailed route, filler cells
+   * - ``make eco``
+     - ``5_route.odb`` (rewritten)
+     - repair on the extracted routed block, changed nets routed again
+   * - ``make final``
+     - ``6_final.odb``, ``6_final.gds``, ``6_final.spef``
+     - metal fill, final report, GDS
+   * - ``make signoff``
+     - ``build/signoff``
+     - every stage, then ``signoff`` in both modes and the own checks
 
 A stage runs again only when the content of its inputs changes. Each stage keeps a stamp in ``build/flow/stamps`` with a
 hash of its inputs, and the stamp of the stage before is one of them, so a changed RTL file reruns all three stages and
@@ -145,16 +160,18 @@ nor pdngen can use the top's tracks, and global routing sees two thirds of the M
      - 0.032
      - 5.376 (28 triples)
    * - M8
-     - horizontal
+     - horizontal, VDD and VSS pairs centred in the core
      - 1.6
      - 20
    * - M9
-     - vertical, the block's supply pins
+     - vertical, the block's supply pins, pairs centred in the core
      - 1.6
      - 20
 
 A wider M7 strap would need 72 nm of spacing, which the gap to a top track cannot give, so M7 straps are single 32 nm
-wires. The M6 to M7 and M8 to M9 via arrays have explicit cut pitches (0.08 and 0.114 um) to keep the cut spacing of
+wires. The M8 and M9 pairs are centred so that each lies whole inside the core. With the first pair 4 um from the core
+edge, the last M8 pair was cut by the north core edge and left a V7 at the very end of each M7 strap, without the
+line-end enclosure that the DRC deck wants (three ``V7.M7.EN.1`` markers in run 04). The M6 to M7 and M8 to M9 via arrays have explicit cut pitches (0.08 and 0.114 um) to keep the cut spacing of
 the DRC deck. The SRAM supply rails on M4 join the M5 straps that pass over them. The flow's own IR analysis needs
 resistances for M8 and M9, which the platform lacks, so the final report must set them (``set_layer_rc``) before
 ``analyze_power_grid``.
@@ -233,6 +250,40 @@ threshold and ties its SE pin to ``scan_en``. Any other flip-flop or latch stops
 * The chains invert, since SDFH has QN only. Each scan port gets a ``BUFx4`` next to its pin, because
   ``buffer_ports`` runs before the chains connect them.
 * The chain order is written to ``3_scan_chains.txt`` beside the databases, one flop a line, for the shift simulation.
+
+Clock trees
+===========
+
+The tree builder runs on both clocks with SLVT ``BUFx8`` and ``BUFx12`` buffers, clock wires estimated as M5
+(``flow/set_rc.tcl``). The SRAM clock pins are taken off the clock nets before the tree (``flow/cts_macros.tcl``),
+because the builder otherwise gives them a macro tree of their own that clocks them apart from their drivers. After
+the tree, ``flow/cts_repair.tcl`` does four things before the constraints are read again and timing is repaired.
+
+* Clock gates are moved to better taps. The builder treats a gate as a sink carrying the delay of the tree below it
+  and balances small gated branches coarsely. In run 04 a gate of 26 registers was tapped at a leaf and its registers
+  were clocked 180 ps after the median. A gate whose registers miss the median of their clock by more than 12 ps is
+  moved to a pin of an ungated tree net within 50 um whose arrival makes up the difference, in three rounds.
+* Each SRAM clock pin gets a ``BUFx4`` of its own beside the pin, fed from an ungated tree net within 60 um. The tap is
+  chosen so that the SRAM is clocked up to 10 ps before the earliest ``clk`` register that drives its inputs. Never
+  after it, so that every SRAM input keeps the hold margin of a path between registers, and not much before it,
+  because the address path is the tight cycle. In run 04 the SRAMs were hung straight on leaf nets, which slowed those
+  nets' registers by up to 80 ps and took their clock slew past the limit.
+* Buffers that a move left without loads are removed.
+* ``axi_clk`` gets delay buffers at its root until the mean latencies of the two clocks agree within a buffer delay,
+  since the two are timed together.
+
+Routing and repair after routing
+================================
+
+Global routing repairs timing at both corners from its own parasitics. Detailed routing and filler cells follow in
+the stock scripts. ``make eco`` (``flow/eco.tcl``) then reads the router's database, extracts it with the platform's
+rules and reads that SPEF for each corner in turn. Where setup, hold, slew or capacitance misses remain, it repairs
+slew and capacitance, then setup and hold (margins of 3 and 5 ps), legalizes, and routes again only the nets whose
+cells are new, resized or moved. Pin swaps, gate cloning and buffer removal are left out, since they change nets
+without changing cells. A fresh session's global router guides every net, so every other net loses its guides before
+detailed routing, or the router routes every net again over its own wires. The repaired database replaces
+``5_route.odb`` and the final stage reads it. The stage reads ``5_3_fillcell.odb``, so it can run again without
+routing again.
 
 Checks
 ======

@@ -40,3 +40,63 @@ Power
 
 * For the top's IR budget, the block's own static drop is reported in ``runs/``. The specification's 3% per rail is
   shared between the block and the top, since their drops add.
+
+Hand-off views
+==============
+
+``make views`` runs the flow to the end if it is not current and writes the views of the routed block into
+``build/views``. ``make views-only`` writes the same views from a routed database that is already there, named by
+``VIEWS_RESULTS``, into ``VIEWS_OUT``.
+
+* ``mandyas_acl.gds`` and ``mandyas_acl.spef`` are copies of the final GDS and the final extracted parasitics.
+* ``mandyas_acl.v`` is the routed netlist without taps, fill and decap.
+* ``mandyas_acl.lef`` is the abstract with the exact shapes of every layer, so the M7 tracks that the block leaves
+  free stay open to the top. The option that obstructs each used layer over the whole block would close them, so it
+  is not used.
+* ``mandyas_acl_ss.lib``, ``mandyas_acl_tt.lib`` and ``mandyas_acl_ff.lib`` are timing models of the block in
+  functional mode at the slow, typical and fast corner.
+* ``mandyas_acl_func.sdc`` and ``mandyas_acl_shift.sdc`` are the block's constraints in each mode, written from the
+  routed block at the slow corner, with the port budgets referred to the register nearest the mean clock arrival.
+* ``mandyas_acl_pin_order.cfg`` is a copy of the pin order.
+
+Each Liberty corner is written in an OpenROAD session of its own, with only that corner's libraries loaded. With several
+corners loaded, the fast model would take the slow clock-to-output and hide hold at the top. The models are written from
+the functional constraints without their driving cells, since a driving cell adds its delay to every arc, and every
+input is given a fixed 30 ps transition instead. The models carry no derate, so the top applies its own.
+
+The SRAMs have typical-only views, which are used at every corner. An arc that passes through an SRAM takes the SRAM's
+typical delay in all three models, so the ``.lib`` figures are estimates. ``scan_en`` and ``test_mode`` are held low in
+functional mode and have no arcs, and neither have ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which the block does
+not use. The models list ``VDD`` and ``VSS`` as inputs without arcs.
+
+We wrote the views from the run 04 database with ``make views-only``. ``make views`` itself, with the flow run before
+it, has not been run yet. The figures below are read from the models, the clock-to-output at the 5.76 fF point of the
+load axis. The fast clock-to-output is below the slow one on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, rise, ps
+     - ss
+     - tt
+     - ff
+   * - ``clk`` to ``res_valid``
+     - 586.3
+     - 425.6
+     - 335.2
+   * - ``axi_clk`` to ``s_axi_rvalid``
+     - 575.2
+     - 414.3
+     - 319.2
+   * - ``hdr_valid`` setup to ``clk``
+     - 51.1
+     - 36.6
+     - 32.2
+   * - ``hdr_valid`` hold to ``clk``
+     - 201.5
+     - 145.1
+     - 113.6
+   * - ``clk`` insertion, min to max
+     - 274 to 512
+     - 208 to 368
+     - 169 to 288

@@ -7,6 +7,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 04,6a0faa9,cts,1.6,0,-46.2,,,,after repair on placement parasitics; 11 hold buffers and 124 resized cells in that step
 04,6a0faa9,grt,0.15,0,6.6,0,,,after repair on global route parasitics
 04,6a0faa9,final,-22.1,-52.4,-3.3,0,3,13597,sign-off figures (setup SS; hold FF); 9725 hold cells with 301 on SRAM inputs; 3 V7.M7.EN.1 markers; SIGNOFF FAIL
-02,d881fa4,cts,-276.9,-380945,-152.5,,,12634,tree and SRAM clock hook on the placed database before repair; scan_en to clock gate SE checks dominate
-03,d881fa4,cts,1.6,0,-8419.9,,,,stopped in hold repair; flow-mode hold multicycle from scan_en counted in the wrong clock
-04,d881fa4,route,,,,0,0,13597,first full pass: router ends with 0 violations; 9725 hold cells (301 on macro inputs); clk latency 296 to 522 ps at WC; sign-off run not finished
+05,this record,cts,0.0,0,8.4,,,,clock gate and SRAM taps; 8004 hold buffers; own clock check on the tree database: clk skew 56.5 ps
+05,this record,grt,0.04,0,7.8,0,,13726,after repair on global route parasitics; 407 hold buffers added; 52.7% utilization

@@ -24,6 +24,7 @@ typical-only views, so those figures are estimates.
 | core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | routed: WNS -22.1 ps, TNS -52.4 ps (estimate) | run 04 |
 | AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 01c |
 | hold | 8 ps uncertainty, SS and FF | routed: -3.3 ps at FF, -5.1 ps at SS; 9,725 hold cells, 301 on macro inputs | run 04 |
+| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` skew 226.6 ps routed (run 04); 56.5 ps on the tree database, 3 SRAMs 10 to 34 ps after their drivers (run 05) | runs 04, 05 |
 | throughput | at most 2.0 cycles per packet | 2.000 | bench `+test=workload` |
 | key to action | at most 20 cycles | 18 | bench `+test=workload` |
 | size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,138 cells at synthesis, 20 macros | run 01 |
@@ -31,7 +32,8 @@ typical-only views, so those figures are estimates.
 | starting utilization | 48% | 48.3% of 336.96 x 168.48 um | run 01c |
 | static IR drop | at most 3% per rail | not measured: the final netlist did not read (pending) | run 04 |
 | port budgets | header 425 ps, results 375 ps, AXI4-Lite 940 ps | constrained; slack after the tree not measured yet | |
-| sign-off | SIGNOFF PASS at every check | lock, design, bench, coverage (100% lines, 99.3% branches) and mutants (28 of 30, 20 of 20) pass; the rest not run yet | `make bench`, commit b6f9991 |
+| sign-off | SIGNOFF PASS at every check | SIGNOFF FAIL: 16 checks pass, gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, slack, clocks, electrical, drc and record fail | run 04 |
+| coverage | 90% of lines and branches, in CI from RTL freeze | 100% lines, 99.3% branches; mutants 28 of 30 and 20 of 20 | `make bench` |
 
 ## Using it
 
@@ -42,10 +44,11 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the bench and mutants through `signoff`, the four-state check, the flow through placement, the project's
-floorplan, flow-report, scan-shift, SLVT and pin-order checks on the placed database, `signoff --early` on it, and the
-bad-input cases of the project's own checks. Other targets: `make synth`, `make floorplan`, `make place`, `make place-timing`, `make model`
-(pass-count enumeration of the reference model).
+It runs the bench, mutants and coverage through `signoff`, the four-state check, the flow through placement, the
+project's floorplan, flow-report, scan-shift, SLVT and pin-order checks on the placed database, `signoff --early` on
+it, and the bad-input cases of the project's own checks. `make help` lists the other targets: the flow stages to GDS
+(`make final`), the repair after routing (`make eco`), the hand-off views (`make views`), `make signoff` (every stage,
+then `signoff` and the own checks, a few hours) and `make model` (pass-count enumeration of the reference model).
 
 ## Layout of the repository
 
@@ -63,7 +66,11 @@ bad-input cases of the project's own checks. Other targets: `make synth`, `make 
 
 ## Status
 
+RTL freeze: the RTL in `rtl/` is frozen as of commit 207aa50, its last change. The die outline is 336.96 x 168.48 um,
+48.3% utilized by the trial netlist at the floorplan. From here on an RTL change needs a reason from a report, a
+review or a failing test, and coverage runs in CI.
+
 Closed: specification and review table, RTL at full size, reference model and testbench (all twelve runs pass),
-constraints for `func` and `shift`, floorplan, power grid, scan chains and placement. First full pass routed with 0 router violations and GDS. Open: the clock spread
-(226 ps skew), timing repair after routing, the M7 strap end enclosure, the hand-off views, RTL freeze, and the items
-in `signoff/pending`.
+constraints for `func` and `shift`, floorplan, power grid, scan chains, placement, clock trees with clock gate and SRAM
+taps, routing and GDS (run 04: 0 router violations). Open: a full pass with the run 05 clock tree and grid, the repair
+stage after routing, the hand-off views on a signed-off database, and the items in `signoff/pending`.
