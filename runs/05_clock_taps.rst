@@ -40,8 +40,9 @@ Fixes
 Results
 =======
 
-Run 05 is the flow of the commit that adds this record, 8 threads, from the floorplan. It had reached detailed routing when
-this record was written; detailed routing, the repair stage, the final stage and sign-off had not run.
+Run 05 is the flow of commit fbce0db, 8 threads, from the floorplan. Detailed routing ended with 0 violations after
+94 minutes (peak 37 GB). The repair stage had started when this record was written. Its repaired figures, the final
+stage and sign-off had not run.
 
 .. code-block:: text
 
@@ -52,6 +53,8 @@ this record was written; detailed routing, the repair stage, the final stage and
    [INFO FLW-0774] axi_clk: mean latency 320.4 ps at WC after 6 root buffers, latest clock 318.5 ps
    [INFO RSZ-0032] Inserted 8004 hold buffers.
    Total          6430891       1319001           20.51%             0 /  0 /  0
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0791] routed: setup -9.0 ps (5 endpoints), hold 4.2 ps (0 endpoints), slew 60, capacitance 0
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +74,9 @@ this record was written; detailed routing, the repair stage, the final stage and
    * - cell area at global route
      - 13,597 um2 (final)
      - 13,726 um2, 52.7% utilization
+   * - routed, extracted, flow constraints, WC and BC together (``make eco`` before repair)
+     - setup -22.1 ps (4 endpoints), hold -20.3 ps, 62 slew pins
+     - setup -9.0 ps (5 endpoints), hold +4.2 ps, 60 slew pins
    * - clk register skew, own clock check at SS
      - 226.6 ps (final SPEF)
      - 56.5 ps (tree database, placement parasitics)

@@ -7,5 +7,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 04,6a0faa9,cts,1.6,0,-46.2,,,,after repair on placement parasitics; 11 hold buffers and 124 resized cells in that step
 04,6a0faa9,grt,0.15,0,6.6,0,,,after repair on global route parasitics
 04,6a0faa9,final,-22.1,-52.4,-3.3,0,3,13597,sign-off figures (setup SS; hold FF); 9725 hold cells with 301 on SRAM inputs; 3 V7.M7.EN.1 markers; SIGNOFF FAIL
-05,this record,cts,0.0,0,8.4,,,,clock gate and SRAM taps; 8004 hold buffers; own clock check on the tree database: clk skew 56.5 ps
-05,this record,grt,0.04,0,7.8,0,,13726,after repair on global route parasitics; 407 hold buffers added; 52.7% utilization
+05,fbce0db,cts,0.0,0,8.4,,,,clock gate and SRAM taps; 8004 hold buffers; own clock check on the tree database: clk skew 56.5 ps
+05,fbce0db,grt,0.04,0,7.8,0,,13726,after repair on global route parasitics; 407 hold buffers added; 52.7% utilization
+05,fbce0db,route,-9.0,,4.2,0,0,,extracted at WC and BC with the flow constraints before the repair stage; 60 slew pins; detailed route 0 violations in 94 min
