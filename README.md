@@ -21,7 +21,7 @@ typical-only views, so those figures are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | routed: WNS -22.1 ps, TNS -52.4 ps (estimate) | run 04 |
+| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off on run 04: WNS -22.1 ps, TNS -52.4 ps (estimate); run 05 routed, flow reading before repair: -9.0 ps | runs 04, 05 |
 | AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 01c |
 | hold | 8 ps uncertainty, SS and FF | routed: -3.3 ps at FF, -5.1 ps at SS; 9,725 hold cells, 301 on macro inputs | run 04 |
 | clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` skew 226.6 ps routed (run 04); 56.5 ps on the tree database, 3 SRAMs 10 to 34 ps after their drivers (run 05) | runs 04, 05 |
