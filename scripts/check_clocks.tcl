@@ -52,13 +52,17 @@ foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] g
 }
 read_sdc $sdc
 unset_timing_derate
+set_propagated_clock [all_clocks]
+
+# The clocks are propagated before the estimate, because only then are the
+# tree nets estimated as clock wires. Estimated as signal wires, they read
+# clk 130 ps early on the run 05 tree.
 if { [string match *.spef $parasitics] } {
   read_spef $parasitics
 } else {
   source $parasitics
   estimate_parasitics -placement
 }
-set_propagated_clock [all_clocks]
 
 set failures 0
 proc fail { message } {
