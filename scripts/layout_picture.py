@@ -1,4 +1,4 @@
-# Renders a DEF with its LEFs to a small PNG for the README and runs/, power straps above M4 hidden.
+# Renders a DEF with its LEFs to a small PNG for the README and runs/: macros and the routes on M4 to M7, the supply mesh and the crowded lower layers hidden.
 # Usage: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd out=FILE.png -rd lefs="A.lef B.lef ..."
 import klayout.db as db
 import klayout.lay as lay
@@ -15,13 +15,15 @@ view.set_config("text-visible", "false")
 view.load_layout(globals()["def"], options, True)
 view.max_hier()
 
-# Hide the upper grid
-hidden = ("M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "VIA4", "VIA5", "VIA6", "VIA7", "VIA8")
+# Only the routes and macro shapes on M4 to M7 are drawn. Cell outlines,
+# implants and the lower layers would cover the core in one colour, and M8
+# and M9 hold only the supply mesh.
+shown = ("M4", "M5", "M6", "M7", "V4", "V5", "V6")
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current()
-    if node.source_name.split(".")[0].split("/")[0] in hidden or node.name in hidden:
-        node.visible = False
+    base = node.source_name.split(" ")[0].split(".")[0].split("/")[0]
+    node.visible = base in shown
     layers.next()
 
 view.zoom_fit()

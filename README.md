@@ -8,31 +8,34 @@ action with the packet's handle. It sustains one packet every two cycles at 1.06
 counters are reached over AXI4-Lite. The block is laid out flat in ASAP7 with OpenROAD-flow-scripts and 20 SRAM
 macros.
 
-![routed block, run 04](runs/04_first_pass_layout.png)
+![routed block, run 05](runs/05_routed_layout.png)
 
-*Routed block (run 04): header window SRAMs at the west end, tree level pairs alternating north and south, action
-SRAMs at the east end, logic in the middle band.*
+*Routed block (run 05), routes on M4 to M7: header window SRAMs at the west end, tree level pairs alternating north
+and south, action SRAMs at the east end, logic in the middle band. The dense vertical band near the west end is the
+header and field-vector bus.*
 
 ## Targets
 
-Figures come from the commits and runs named. The block is **not signed off**: the first full pass (run 04) is routed with
-GDS, and its `signoff` run fails on the items listed in `signoff/pending`. Timing before the clock tree uses ideal clocks and the SRAMs'
-typical-only views, so those figures are estimates.
+Figures come from the commits and runs named. The block is **not signed off**: the last `signoff` run (on run 05, routed
+without repair after routing) fails on setup by 9.0 ps, clock slew by 1.6 ps and data slew, as listed in `signoff/pending`.
+Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off on run 04: WNS -22.1 ps, TNS -52.4 ps (estimate); run 05 routed, flow reading before repair: -9.0 ps | runs 04, 05 |
-| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 01c |
-| hold | 8 ps uncertainty, SS and FF | routed: -3.3 ps at FF, -5.1 ps at SS; 9,725 hold cells, 301 on macro inputs | run 04 |
-| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` skew 226.6 ps routed (run 04); 56.5 ps on the tree database, 3 SRAMs 10 to 34 ps after their drivers (run 05) | runs 04, 05 |
+| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS -9.0 ps, TNS -25.8 ps, 5 endpoints at SRAM addresses (estimate) | run 05 |
+| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 05 |
+| hold | 8 ps uncertainty, SS and FF | sign-off: +4.2 ps | run 05 |
+| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` 275.8 to 337.5 ps, skew 61.7 ps; `axi_clk` skew 22.4 ps; -45.9 to 13.1 ps between them; one SRAM 40.6 ps after its driver | run 05 |
+| clock slew | 60 ps at TT (sign-off) | 61.6 ps on 5 of 14,802 register clock pins | run 05 |
+| port skew | 47 ps (sign-off) | passes | run 05 |
 | throughput | at most 2.0 cycles per packet | 2.000 | bench `+test=workload` |
 | key to action | at most 20 cycles | 18 | bench `+test=workload` |
-| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,138 cells at synthesis, 20 macros | run 01 |
-| SLVT share | at most 35% of cells | 3.4% routed (own check) | run 04 |
+| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,118 cells at synthesis, 20 macros | run 05 |
+| SLVT share | at most 35% of cells | 6.1% routed (own check) | run 05 |
 | starting utilization | 48% | 48.3% of 336.96 x 168.48 um | run 01c |
-| static IR drop | at most 3% per rail | not measured: the final netlist did not read (pending) | run 04 |
-| port budgets | header 425 ps, results 375 ps, AXI4-Lite 940 ps | constrained; slack after the tree not measured yet | |
-| sign-off | SIGNOFF PASS at every check | SIGNOFF FAIL: 16 checks pass, gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, slack, clocks, electrical, drc and record fail | run 04 |
+| static IR drop | at most 3% per rail | 1.40% VDD, 1.76% VSS, fed at the 17 M9 supply pins of each rail | run 05 |
+| DRC and LVS | no class of error beyond a stock block's | both pass | run 05 |
+| sign-off | SIGNOFF PASS at every check | SIGNOFF FAIL: slack, clocks and electrical fail; record open | run 05 |
 | coverage | 90% of lines and branches, in CI from RTL freeze | 100% lines, 99.3% branches; mutants 28 of 30 and 20 of 20 | `make bench` |
 
 ## Using it
@@ -72,5 +75,5 @@ review or a failing test, and coverage runs in CI.
 
 Closed: specification and review table, RTL at full size, reference model and testbench (all twelve runs pass),
 constraints for `func` and `shift`, floorplan, power grid, scan chains, placement, clock trees with clock gate and SRAM
-taps, routing and GDS (run 04: 0 router violations). Open: a full pass with the run 05 clock tree and grid, the repair
-stage after routing, the hand-off views on a signed-off database, and the items in `signoff/pending`.
+taps, routing and GDS, sign-off of every check but slack, clocks and electrical (run 05). Open: the items in
+`signoff/pending`, the repair stage after routing on a full pass, and the hand-off views on a signed-off database.
