@@ -257,33 +257,44 @@ Clock trees
 The tree builder runs on both clocks with SLVT ``BUFx8`` and ``BUFx12`` buffers, clock wires estimated as M5
 (``flow/set_rc.tcl``). The SRAM clock pins are taken off the clock nets before the tree (``flow/cts_macros.tcl``),
 because the builder otherwise gives them a macro tree of their own that clocks them apart from their drivers. After
-the tree, ``flow/cts_repair.tcl`` does four things before the constraints are read again and timing is repaired.
+the tree, ``flow/cts_repair.tcl`` does five things before the constraints are read again and timing is repaired.
 
 * Clock gates are moved to better taps. The builder treats a gate as a sink carrying the delay of the tree below it
   and balances small gated branches coarsely. In run 04 a gate of 26 registers was tapped at a leaf and its registers
   were clocked 180 ps after the median. A gate whose registers miss the median of their clock by more than 12 ps is
   moved to a pin of an ungated tree net within 50 um whose arrival makes up the difference, in three rounds.
-* Each SRAM clock pin gets a ``BUFx4`` of its own beside the pin, fed from an ungated tree net within 60 um. The tap is
-  chosen so that the SRAM is clocked up to 10 ps before the earliest ``clk`` register that drives its inputs. Never
-  after it, so that every SRAM input keeps the hold margin of a path between registers, and not much before it,
-  because the address path is the tight cycle. In run 04 the SRAMs were hung straight on leaf nets, which slowed those
-  nets' registers by up to 80 ps and took their clock slew past the limit.
+* Each SRAM clock pin gets a ``BUFx12`` of its own beside the pin, fed from an ungated tree net. The tap is chosen so
+  that the SRAM is clocked up to 10 ps before the earliest ``clk`` register that drives its inputs. Never after it,
+  so that every SRAM input keeps the hold margin of a path between registers, and not much before it, because the
+  address path is the tight cycle. The search starts within 60 um and widens to 100 and 150 um only when no nearer
+  tap is early enough. Four more rounds read the timing again, move the buffer of any SRAM still more than 10 ps late
+  or 20 ps early, and take back a move that left it further off. In run 04 the SRAMs were hung straight on leaf nets,
+  which slowed those nets' registers by up to 80 ps and took their clock slew past the limit. In run 05 a ``BUFx4``
+  took 55 ps and gave 77 ps of slew into the 25 fF of an SRAM pin and its wire, and the action table's north bank
+  found no early tap within 60 um (40.6 ps late after routing).
 * Buffers that a move left without loads are removed.
+* A register clock net with a load over 55 ps of slew at the slow corner is split, the farther half of its loads
+  getting a ``BUFx8`` at their centre. In run 05 one key store leaf net reached 61.6 ps at TT at its far end against
+  the 60 ps limit, with 18.5 ps at its driver.
 * ``axi_clk`` gets delay buffers at its root until the mean latencies of the two clocks agree within a buffer delay,
   since the two are timed together.
 
 Routing and repair after routing
 ================================
 
-Global routing repairs timing at both corners from its own parasitics. Detailed routing and filler cells follow in
-the stock scripts. ``make eco`` (``flow/eco.tcl``) then reads the router's database, extracts it with the platform's
-rules and reads that SPEF for each corner in turn. Where setup, hold, slew or capacitance misses remain, it repairs
-slew and capacitance, then setup and hold (margins of 3 and 5 ps), legalizes, and routes again only the nets whose
-cells are new, resized or moved. Pin swaps, gate cloning and buffer removal are left out, since they change nets
-without changing cells. A fresh session's global router guides every net, so every other net loses its guides before
-detailed routing, or the router routes every net again over its own wires. The repaired database replaces
-``5_route.odb`` and the final stage reads it. The stage reads ``5_3_fillcell.odb``, so it can run again without
-routing again.
+Global routing repairs timing at both corners from its own parasitics, with setup 15 ps past zero and slew and
+capacitance 10% inside their limits. Run 05 lost 9 ps of setup from global route to the extracted routed block, and
+60 pins crossed the slew limit there. Detailed routing and filler cells follow in the stock scripts.
+
+``make eco`` (``flow/eco.tcl``) then reads the router's database, extracts it with the platform's rules and reads
+that SPEF for each corner in turn. When nothing misses, the routed database is kept as it is. Otherwise it repairs
+slew and capacitance, then setup and hold (margins of 3 and 5 ps), without pin swaps, gate cloning or buffer removal.
+Unchanged cells are locked while the new and resized ones are legalized. Every signal wire is then destroyed and the
+block is routed again on fresh guides, which takes about as long as the first detailed route. Routing only the
+changed nets failed two ways. With the guides of the other nets kept, the router laid every net over its own wires
+(1.5 million markers on run 04). With them cleared, it broke 15,000 untouched nets and crashed (run 05). The
+repaired database replaces ``5_route.odb`` and the final stage reads it. The stage reads ``5_3_fillcell.odb``, so it
+can run again without routing again.
 
 Checks
 ======

@@ -20,6 +20,11 @@ export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Hold is repaired 10 ps past zero, because the sign-off timer reads fast
-# corner hold a few ps worse than the flow's parasitics estimate.
+# corner hold a few ps worse than the flow's parasitics estimate. Setup is
+# repaired 15 ps past zero, because run 05 lost 9 ps of setup from global
+# route to the extracted routed block, and slew and capacitance 10% inside
+# their limits, because 60 pins crossed the slew limit there.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10

@@ -207,16 +207,44 @@ foreach name [lsort -unique $left_nets] {
 # Each SRAM clock pin gets a buffer of its own beside the pin, fed from a tap
 # of the ungated tree. The tap is chosen so that the SRAM is clocked up to
 # 10 ps before the earliest clk register that drives its inputs (the AXI
-# staging words are on axi_clk and held while the core writes them): never after it,
-# so every SRAM input keeps the hold margin of a register to register path,
-# and not much before it, because the address path is the tight cycle.
-# Hung straight on a leaf net, an SRAM slowed that net's registers by up to
-# 80 ps and their clock slew past the limit.
-estimate_parasitics -placement
-set clk_taps [tree_taps clk]
-set sram_radius 60.0
+# staging words are on axi_clk and held while the core writes them): never
+# after it, so every SRAM input keeps the hold margin of a register to
+# register path, and not much before it, because the address path is the
+# tight cycle. Hung straight on a leaf net, an SRAM slowed that net's
+# registers by up to 80 ps and their clock slew past the limit (run 04).
+#
+# The buffer is a BUFx12, because the SRAM clock pin and its wire load it
+# with about 25 fF, where a BUFx4 took 55 ps and gave 77 ps of slew at the
+# slow corner (run 05). It stays beside the pin, since a buffer at a distant
+# tap drives that pin through up to 100 um of wire, which the tap estimate
+# below does not model (errors of 60 ps in a trial). The tap search starts
+# at 60 um and widens only when no nearer tap is early enough.
 set sram_buffers {}
-set sram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set sram_nets {}
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+
+proc sram_taps { sram_nets } {
+  set taps {}
+  foreach tap [tree_taps clk] {
+    if { [[lindex $tap 0] getName] ni $sram_nets } {
+      lappend taps $tap
+    }
+  }
+  return $taps
+}
+
+proc sram_tap { taps x y wanted } {
+  foreach radius {60.0 100.0 150.0} {
+    set tap [choose_tap $taps $x $y $wanted $radius before]
+    if { $tap ne "" && [lindex $tap end] <= $wanted } {
+      break
+    }
+  }
+  return $tap
+}
+
+estimate_parasitics -placement
+set clk_taps [sram_taps $sram_nets]
 foreach iterm $::acl_macro_clock_pins {
   set inst [$iterm getInst]
   set name [$inst getName]
@@ -240,9 +268,9 @@ foreach iterm $::acl_macro_clock_pins {
     utl::error FLW 775 "no clocked driver found for $name"
   }
   lassign [pin_location $iterm] x y
-  set tap [choose_tap $clk_taps $x $y [expr { $earliest - 10.0 - 25.0 }] $sram_radius before]
+  set tap [sram_tap $clk_taps $x $y [expr { $earliest - 10.0 - 25.0 }]]
   if { $tap eq "" } {
-    utl::error FLW 776 [format "no tap of the clk tree within %.0f um of %s" $sram_radius $name]
+    utl::error FLW 776 "no tap of the clk tree within 150 um of $name"
   }
   set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_clock_buffer]
   $buffer setLocation [expr { $x - [$sram_buffer_master getWidth] - $dbu }] $y
@@ -252,23 +280,45 @@ foreach iterm $::acl_macro_clock_pins {
   [$buffer findITerm A] connect [lindex $tap 0]
   [$buffer findITerm Y] connect $clock_net
   $iterm connect $clock_net
+  lappend sram_nets ${name}_clock
   dict set sram_buffers $name [list $iterm $earliest]
 }
 
-# Second round: an SRAM still clocked after its earliest driver, or more
-# than 30 ps before it, moves its buffer's input to a better tap.
-estimate_parasitics -placement
-foreach { name record } $sram_buffers {
-  lassign $record iterm earliest
-  set arrival [rise_arrival $name/clk]
-  set error [expr { $arrival - ($earliest - 10.0) }]
-  if { $error > 10.0 || $error < -20.0 } {
+# Three more rounds: an SRAM still clocked after its earliest driver, or
+# more than 30 ps before it, moves its buffer's input to a better tap. The
+# taps are read again each round, and a move that left the SRAM further from
+# its aim is taken back in the next round. Timing is updated once a round,
+# because each update takes about a minute at this size.
+set moves {}
+foreach round {2 3 4 5} {
+  estimate_parasitics -placement
+  set clk_taps [sram_taps $sram_nets]
+  set last_moves $moves
+  set moves {}
+  foreach { name record } $sram_buffers {
+    lassign $record iterm earliest
+    set error [expr { [rise_arrival $name/clk] - ($earliest - 10.0) }]
     set buffer_input [[$block findInst ${name}_clock_buffer] findITerm A]
+    if { [dict exists $last_moves $name] } {
+      lassign [dict get $last_moves $name] old_net old_error
+      if { abs($error) >= abs($old_error) } {
+        $buffer_input connect $old_net
+        utl::info FLW 783 [format "SRAM round %d: %s move taken back, %+.1f ps against %+.1f ps before it" \
+          $round $name $error $old_error]
+        continue
+      }
+    }
+    if { $round == 5 || ($error <= 10.0 && $error >= -20.0) } {
+      continue
+    }
     set old_net [$buffer_input getNet]
     lassign [pin_location $buffer_input] x y
-    set tap [choose_tap $clk_taps $x $y [expr { [rise_arrival [$buffer_input getName]] - $error }] $sram_radius before]
+    set tap [sram_tap $clk_taps $x $y [expr { [rise_arrival [$buffer_input getName]] - $error }]]
     if { $tap ne "" && [lindex $tap 0] ne $old_net } {
       $buffer_input connect [lindex $tap 0]
+      dict set moves $name [list $old_net $error]
+      utl::info FLW 781 [format "SRAM round %d: %s clocked %+.1f ps from its aim, moved to %s" \
+        $round $name $error [lindex $tap 4]]
     }
   }
 }
@@ -280,6 +330,63 @@ foreach { name record } $sram_buffers {
 foreach clock {clk axi_clk} {
   utl::info FLW 779 [format "%s: median register latency %.1f ps" $clock [median_register_latency $clock]]
 }
+
+# CLOCK SLEW
+# A leaf net whose registers are spread wide gives its far registers a slow
+# clock edge through the wire alone. In run 05 a BUFx12 with 15 registers of
+# one key store drove 18 ps of slew into 62 ps at its far end, over the
+# clock slew limit. Such a net is split: the farther half of its loads gets
+# a buffer of its own at their centre.
+estimate_parasitics -placement
+set slew_aim 55.0
+set slow_nets {}
+foreach pin [all_registers -clock_pins] {
+  if { [get_property $pin slew_max_rise] > $slew_aim } {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set slow_nets [$net getName] $net
+  }
+}
+set split 0
+dict for { name net } $slow_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] < 4 } {
+    continue
+  }
+  lassign [pin_location $driver] driver_x driver_y
+  set ranked {}
+  foreach load $loads {
+    lassign [pin_location $load] x y
+    lappend ranked [list [expr { hypot($x - $driver_x, $y - $driver_y) }] $load $x $y]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr { [llength $ranked] / 2 - 1 }]]
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins {}
+  foreach entry $far {
+    lassign $entry distance load x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+    lappend pins [get_pins [$load getName]]
+  }
+  set center [list [expr { $sum_x / [llength $far] / $dbu }] [expr { $sum_y / [llength $far] / $dbu }]]
+  incr split
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -location $center \
+    -buffer_name clock_split_buffer_$split -net_name clock_split_net_$split
+}
+estimate_parasitics -placement
+set worst 0.0
+foreach pin [all_registers -clock_pins] {
+  set worst [expr { max($worst, [get_property $pin slew_max_rise]) }]
+}
+utl::info FLW 782 [format "%d clock nets split for slew, worst register clock slew now %.1f ps" $split $worst]
 
 # CLOCK BALANCE
 # clk and axi_clk are timed together, so the smaller tree gets delay at its

@@ -58,7 +58,23 @@ global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+
+# Cells that the repair left as they were are locked while the new and
+# resized cells are legalized, so that only the nets of those move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+       && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 794 "[llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set touched {}
@@ -81,25 +97,21 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 793 "[dict size $touched] nets routed again"
+utl::info FLW 793 "[dict size $touched] nets changed by the repair"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The global router of a fresh session guides every net, and the detailed
-# router then routes every net over its own wires (1.5 million markers in a
-# trial). Only the changed nets keep their guides.
+# Every signal wire is destroyed and routed again on the guides. Routing
+# only the changed nets failed two ways in trials: with the guides of the
+# unchanged nets kept, the router laid every net over its own wires (1.5
+# million markers); with them cleared, it broke 15,000 untouched nets and
+# crashed (run 05).
 foreach net [$block getNets] {
-  if { ![dict exists $touched [$net getName]] } {
-    $net clearGuides
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 
-# DETAILED ROUTE OF THE CHANGED NETS
+# DETAILED ROUTE
 # The router takes the settings of the route stage.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
