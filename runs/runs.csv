@@ -11,3 +11,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 05,fbce0db,grt,0.04,0,7.8,0,,13726,after repair on global route parasitics; 407 hold buffers added; 52.7% utilization
 05,fbce0db,route,-9.0,,4.2,0,0,,extracted at WC and BC with the flow constraints before the repair stage; 60 slew pins; detailed route 0 violations in 94 min
 05,fbce0db,final,-9.0,-25.8,4.2,0,0,13461,sign-off on the routed database without repair after routing (SS setup; FF hold); DRC clean; clock slew 61.6 ps at TT; 10 to 56 slew pins; SIGNOFF FAIL
+06,8530934,cts,0.0,0,6.1,,,,BUFx12 SRAM taps in timed rounds; 3 clock nets split for slew; 7989 hold buffers; setup margin 15 ps
+06,8530934,grt,12.0,0,6.4,0,,13736,after repair on global route parasitics; 425 hold buffers added; 52.7% utilization
