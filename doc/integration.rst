@@ -69,9 +69,11 @@ typical delay in all three models, so the ``.lib`` figures are estimates. ``scan
 functional mode and have no arcs, and neither have ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which the block does
 not use. The models list ``VDD`` and ``VSS`` as inputs without arcs.
 
-We wrote the views from the run 04 database with ``make views-only``. ``make views`` itself, with the flow run before
-it, has not been run yet. The figures below are read from the models, the clock-to-output at the 5.76 fF point of the
-load axis. The fast clock-to-output is below the slow one on every output.
+We wrote the views with ``make views-only``, first from the run 04 database and then from run 06's final database
+(routed, not signed off). ``make views`` itself, with the flow run before it, has not been run yet. The figures below
+are read from the models, the clock-to-output at the 5.76 fF point of the load axis. The two clock-to-output rows
+come from run 06, the other rows from run 04. In the run 04 models the fast clock-to-output is below the slow one on
+every output. Of the run 06 models only the rows below were read.
 
 .. list-table::
    :header-rows: 1
@@ -80,23 +82,23 @@ load axis. The fast clock-to-output is below the slow one on every output.
      - ss
      - tt
      - ff
-   * - ``clk`` to ``res_valid``
-     - 586.3
-     - 425.6
-     - 335.2
-   * - ``axi_clk`` to ``s_axi_rvalid``
-     - 575.2
-     - 414.3
-     - 319.2
-   * - ``hdr_valid`` setup to ``clk``
+   * - ``clk`` to ``res_valid`` (run 06)
+     - 519.4
+     - 390.2
+     - 320.0
+   * - ``axi_clk`` to ``s_axi_rvalid`` (run 06)
+     - 521.8
+     - 379.4
+     - 296.8
+   * - ``hdr_valid`` setup to ``clk`` (run 04)
      - 51.1
      - 36.6
      - 32.2
-   * - ``hdr_valid`` hold to ``clk``
+   * - ``hdr_valid`` hold to ``clk`` (run 04)
      - 201.5
      - 145.1
      - 113.6
-   * - ``clk`` insertion, min to max
+   * - ``clk`` insertion, min to max (run 04)
      - 274 to 512
      - 208 to 368
      - 169 to 288

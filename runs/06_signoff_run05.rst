@@ -87,3 +87,59 @@ Run 06 is run 05's placement with the clock and repair changes of commit 8530934
    * - cell area at global route, utilization
      - 13,726 um2, 52.7%
      - 13,736 um2, 52.7%
+   * - detailed route
+     - 0 violations, 94 min
+     - 0 violations, 95 min
+   * - routed, extracted, flow constraints, WC and BC (``make eco`` reading)
+     - setup -9.0 ps (5 endpoints), hold +4.2 ps, 60 slew pins
+     - setup -5.8 ps (2 endpoints), hold +4.2 ps, 27 slew pins
+
+Setup fell 18 ps from global route to the extracted block, against 9 ps in run 05, so the 15 ps margin was not enough.
+The repair stage found work to do and started its full reroute, which would have taken about as long as the first
+detailed route. It was stopped, and the stock final stage and sign-off were run on the routed database as it stood,
+with 8 cores. The repair after routing has therefore not yet run to its end on any full pass.
+
+.. code-block:: text
+
+   FAIL  clocks      pending/slew/*: nothing fails under the pending row mandyas_acl:clocks:slew/*: remove the row
+   OPEN  electrical  slew/func/TT: 14 pins over; worst _095141_/B1 0.3351 ns (at most 0.32)
+                     slew/func/FF: 27 pins over; worst _095141_/B1 0.3675 ns (at most 0.32)
+   OPEN  slack       setup/func/SS: -0.005802 ns (at least 0), tree[0].tree_level.cuts[5].select0[3]$_SDFF_PN0_/QN to
+                     tree[1].tree_level.hi.memory/addr_in[7]; 2 of 31481 endpoints miss, by 0.009045 ns in all
+   figures: cell_area_um2=13472 power_mw=110.97 setup_slack_ns=-0.005802 hold_slack_ns=0.002904
+   SIGNOFF FAIL mandyas_acl (not signed off): 24 passed; failed: clocks; open: slack, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run 05
+     - run 06
+   * - setup at SS (estimate)
+     - -9.0 ps, 5 endpoints
+     - -5.8 ps, 2 endpoints
+   * - hold, SS and FF
+     - +4.2 ps
+     - +2.9 ps at SS, +4.2 ps at FF
+   * - register clock slew at TT
+     - 61.6 ps, 5 pins over
+     - 43.3 ps
+   * - port skew of ``clk`` at SS
+     - passes
+     - 28.1 ps against 47 ps
+   * - data slew over 320 ps
+     - 10 at SS, 11 at TT, 56 at FF
+     - 0 at SS, 14 at TT, 27 at FF
+   * - IR drop VDD, VSS
+     - 1.40%, 1.76%
+     - 1.40%, 1.76%
+   * - own clock check
+     - bank 1 40.6 ps after its driver, skew 61.7 ps
+     - ``tree[3].lo`` 18.8 ps after its driver, skew 57.8 ps
+
+The clock check failed only because its pending row was no longer needed, and that row is removed. The SRAMs are now
+clocked 5.8 to 34.4 ps before their drivers after routing, except ``tree[3].lo``, whose better tap overshoots and is
+taken back each round. The two setup misses are SRAM address pins, which an early SRAM clock makes tighter.
+
+Not run: the repair after routing to its end, and ``make views`` with its flow. The hand-off views were written from
+run 06's final database with ``make views-only``. The Liberty figures are in the integration notes.

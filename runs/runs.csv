@@ -13,3 +13,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 05,fbce0db,final,-9.0,-25.8,4.2,0,0,13461,sign-off on the routed database without repair after routing (SS setup; FF hold); DRC clean; clock slew 61.6 ps at TT; 10 to 56 slew pins; SIGNOFF FAIL
 06,8530934,cts,0.0,0,6.1,,,,BUFx12 SRAM taps in timed rounds; 3 clock nets split for slew; 7989 hold buffers; setup margin 15 ps
 06,8530934,grt,12.0,0,6.4,0,,13736,after repair on global route parasitics; 425 hold buffers added; 52.7% utilization
+06,8530934,route,-5.8,,4.2,0,0,,extracted at WC and BC with the flow constraints; 27 slew pins; detailed route 0 violations in 95 min; repair after routing stopped before its full reroute
+06,8530934,final,-5.8,-9.0,2.9,0,0,13472,sign-off on the routed database without repair after routing (SS setup; SS hold); clock slew 43.3 ps at TT; 14 slew pins at TT and 27 at FF; SIGNOFF FAIL on a stale pending row
