@@ -30,8 +30,11 @@ proc report_state { label } {
   return [expr { $setup < 0 || $hold < 0 || $slews > 0 || $caps > 0 }]
 }
 
+source [file dirname $::env(ACL_FLOW_SDC)]/eco_sram_taps.tcl
 set dirty [report_state "routed"]
-if { !$dirty } {
+eco_taps::report_srams "routed"
+set late [eco_taps::late_srams]
+if { !$dirty && [llength $late] == 0 } {
   utl::info FLW 792 "nothing to repair, the routed database is kept"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
@@ -52,9 +55,12 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Slew and capacitance first, then setup and hold at both corners together.
+# SRAMs clocked after or just before their earliest driver move their clock
+# buffer's input first (flow/eco_sram_taps.tcl). Then slew and capacitance,
+# then setup and hold at both corners together.
 remove_fillers
 global_route -start_incremental
+utl::info FLW 800 "[eco_taps::retap_late_srams] SRAM clock buffers moved to other taps"
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
@@ -145,6 +151,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 report_state "repaired"
+eco_taps::report_srams "repaired"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -1,0 +1,188 @@
+# SRAM CLOCK TAPS ON THE EXTRACTED TREE
+# Sourced by flow/eco.tcl after the routed block is extracted and before its
+# repair. The clock tree hook (flow/cts_repair.tcl) taps each SRAM's clock
+# buffer on estimated parasitics. Extracted, an SRAM can still come out
+# clocked after the earliest register that drives its inputs (run 06:
+# tree[3].lo, 18.8 ps after it), where its input hold is no longer a matter
+# between registers. Such a buffer's input moves to another pin of the
+# ungated clk tree, chosen on the extracted arrivals: the SRAM's new clock is
+# its present one, less the arrival at the buffer input, plus the arrival at
+# the new pin and 0.4 ps for each um of new stub wire (run 06 extracted 30 ps
+# over the 80 um stub of tree[3].lo). The aim is the middle of the window
+# that the clock check allows, 0 to 60 ps before the earliest driver, and a
+# pin is taken only if its prediction lies 10 to 50 ps before it; of those,
+# the nearest pin is preferred by 0.25 ps a um, since a long stub loads its
+# net and its estimate is the least sure. An SRAM is moved when it is clocked
+# less than 8 ps before its earliest driver, because the reroute that follows
+# moves every clock wire and with it the arrivals by a few ps. Every wire is
+# routed again after the repair, so a new stub costs no extra step. The
+# arrivals are the flow's, with its 5% OCV derates; the clock check reads
+# them without, which scales both sides of each figure alike.
+namespace eval eco_taps {
+  variable aim_before 30.0
+  variable window {10.0 50.0}
+  variable stub_ps_per_um 0.4
+  variable radius_um 100.0
+  variable move_below 8.0
+  variable ps_per_um_cost 0.25
+}
+
+proc eco_taps::arrival { iterm } {
+  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+proc eco_taps::centre { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Load pins of the ungated clk tree: the port net and every buffer output
+# below it, without the SRAMs' own buffer output nets.
+proc eco_taps::tree_pins {} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm [get_name [get_property [get_clocks clk] sources]]] getNet]
+  set pending [list $root]
+  set seen [dict create [$root getName] 1]
+  set pins {}
+  while { [llength $pending] } {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set inst [$load getInst]
+      if { ![regexp {^BUFx} [[$inst getMaster] getName]] } {
+        continue
+      }
+      lappend pins $load
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" && ![dict exists $seen [$output getName]]
+           && ![string match *_clock [$output getName]] } {
+        dict set seen [$output getName] 1
+        lappend pending $output
+      }
+    }
+  }
+  return $pins
+}
+
+# Earliest rising clock arrival at a clk register that drives the SRAM.
+proc eco_taps::earliest_driver { sram } {
+  set cell [get_cells [$sram getName]]
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set earliest inf
+  foreach driver [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
+    set ref [get_property $driver ref_name]
+    if { [string match ICG* $ref] || [string match fakeram* $ref] } {
+      continue
+    }
+    set clock_pin [[sta::sta_to_db_inst $driver] findITerm CLK]
+    if { $clock_pin eq "NULL" } {
+      continue
+    }
+    set clocks [get_property [get_pins [$clock_pin getName]] clocks]
+    if { [llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk" } {
+      set earliest [expr { min($earliest, [arrival $clock_pin]) }]
+    }
+  }
+  return $earliest
+}
+
+# Clock of each SRAM against its earliest driver, in ps (negative: before).
+proc eco_taps::sram_offsets {} {
+  set offsets {}
+  foreach sram [[ord::get_db_block] getInsts] {
+    if { [string match fakeram* [[$sram getMaster] getName]] } {
+      dict set offsets [$sram getName] [expr { [arrival [$sram findITerm clk]] - [earliest_driver $sram] }]
+    }
+  }
+  return $offsets
+}
+
+proc eco_taps::late_srams {} {
+  variable move_below
+  set late {}
+  dict for { name offset } [sram_offsets] {
+    if { -$offset < $move_below } {
+      lappend late $name
+    }
+  }
+  return $late
+}
+
+proc eco_taps::report_srams { label } {
+  dict for { name offset } [sram_offsets] {
+    utl::info FLW 799 [format "%s: %s clocked %+.1f ps from its earliest driver" $label $name $offset]
+  }
+}
+
+# Moves the late SRAMs' buffer inputs and returns how many moved. An SRAM
+# that is late with no pin in the window is reported and left.
+proc eco_taps::retap_late_srams {} {
+  variable aim_before
+  variable window
+  variable stub_ps_per_um
+  variable radius_um
+  variable move_below
+  variable ps_per_um_cost
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [tree_pins]
+  set moved 0
+  foreach sram [$block getInsts] {
+    if { ![string match fakeram* [[$sram getMaster] getName]] } {
+      continue
+    }
+    set name [$sram getName]
+    set buffer [$block findInst ${name}_clock_buffer]
+    if { $buffer eq "NULL" } {
+      utl::error FLW 795 "$name has no clock buffer of its own"
+    }
+    set latency [arrival [$sram findITerm clk]]
+    set earliest [earliest_driver $sram]
+    if { $earliest == inf } {
+      utl::error FLW 796 "no clk register drives $name"
+    }
+    if { $earliest - $latency >= $move_below } {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set base [expr { $latency - [arrival $input] }]
+    lassign [centre $input] x y
+    set best ""
+    set best_cost inf
+    foreach pin $pins {
+      if { [$pin getNet] eq [$input getNet] || [$pin getInst] eq $buffer } {
+        continue
+      }
+      lassign [centre $pin] px py
+      set distance [expr { hypot($px - $x, $py - $y) / $dbu }]
+      if { $distance > $radius_um } {
+        continue
+      }
+      set predicted [expr { $base + [arrival $pin] + $stub_ps_per_um * $distance }]
+      set before [expr { $earliest - $predicted }]
+      if { $before < [lindex $window 0] || $before > [lindex $window 1] } {
+        continue
+      }
+      set cost [expr { abs($before - $aim_before) + $ps_per_um_cost * $distance }]
+      if { $cost < $best_cost } {
+        set best_cost $cost
+        set best [list $pin $predicted $distance]
+      }
+    }
+    if { $best eq "" } {
+      utl::warn FLW 797 [format "%s clocked %+.1f ps from its earliest driver, no tap within %.0f um predicts 10 to 50 ps before it" \
+        $name [expr { $latency - $earliest }] $radius_um]
+      continue
+    }
+    lassign $best pin predicted distance
+    set old_net [$input getNet]
+    $input connect [$pin getNet]
+    incr moved
+    utl::info FLW 798 [format "%s clocked %+.1f ps from its earliest driver (%.1f ps): buffer input moved from %s to %s beside %s, %.1f um, predicted %+.1f ps" \
+      $name [expr { $latency - $earliest }] $earliest [$old_net getName] [[$pin getNet] getName] [$pin getName] \
+      $distance [expr { $predicted - $earliest }]]
+  }
+  return $moved
+}
