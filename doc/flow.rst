@@ -287,8 +287,16 @@ capacitance 10% inside their limits. Run 05 lost 9 ps of setup from global route
 60 pins crossed the slew limit there. Detailed routing and filler cells follow in the stock scripts.
 
 ``make eco`` (``flow/eco.tcl``) then reads the router's database, extracts it with the platform's rules and reads
-that SPEF for each corner in turn. When nothing misses, the routed database is kept as it is. Otherwise it repairs
-slew and capacitance, then setup and hold (margins of 3 and 5 ps), without pin swaps, gate cloning or buffer removal.
+that SPEF for each corner in turn. It then reads each SRAM's clock against the earliest ``clk`` register that
+drives its inputs (``flow/eco_sram_taps.tcl``). When nothing misses and no SRAM is clocked less than 8 ps before
+that register, the routed database is kept as it is. Otherwise the clock buffer of each such SRAM moves its input to
+another pin of the ungated ``clk`` tree. The SRAM's new clock is predicted from the extracted arrivals: its present
+clock, less the arrival at the buffer input, plus the arrival at the new pin and 0.4 ps for each um of new stub
+wire (run 06 extracted 30 ps on the 80 um stub of ``tree[3].lo``). A pin is taken only if the prediction lies 10 to
+50 ps before the driver, aiming at 30 ps, with nearer pins preferred by 0.25 ps a um. Extracted, run 06 clocked
+``tree[3].lo`` 18.8 ps after its driver: the clock tree hook had found a tap 44 ps early on estimated wires and took
+it back as further from its aim of 10 ps early, though it was inside the window that the clock check allows. The 8
+ps allow for the reroute below, which moves every clock wire. The stage then repairs slew and capacitance, then setup and hold (margins of 3 and 5 ps), without pin swaps, gate cloning or buffer removal.
 Unchanged cells are locked while the new and resized ones are legalized. Every signal wire is then destroyed and the
 block is routed again on fresh guides, which takes about as long as the first detailed route. Routing only the
 changed nets failed two ways. With the guides of the other nets kept, the router laid every net over its own wires
