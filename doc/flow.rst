@@ -304,6 +304,16 @@ changed nets failed two ways. With the guides of the other nets kept, the router
 repaired database replaces ``5_route.odb`` and the final stage reads it. The stage reads ``5_3_fillcell.odb``, so it
 can run again without routing again.
 
+The reroute gives new parasitics, which the stage does not repair again, since one more reroute takes about 100
+minutes. The final stage therefore extracts the filled block once more before its report (``flow/final_vt.tcl``,
+``PRE_FINAL_REPORT_TCL``) and, where setup misses by less than 2 ps of margin or a pin is over its slew limit, swaps
+LVT cells on those paths and those pins' drivers for their SLVT twins, which share footprint and pins and need no new
+placement or routing. Registers, clock gates, clock tree cells and SRAMs are left alone. A round that takes hold below
+2 ps, and below where it stood, at either corner is taken back, and the swaps stop. On run 06's filled block, with
+no repair after routing, one round of 14 swaps took setup from -5.8 to +8.3 ps with hold unchanged at +4.2 ps. The
+27 slew pins there stayed: they are 27 of the 64 loads of one ``BUFx24`` (``place18185``), which was swapped in that
+round without bringing them under the limit, so slew on such a net is left to the repair after routing.
+
 Checks
 ======
 

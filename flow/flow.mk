@@ -49,7 +49,7 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/place.mk flow/scan_stitch.tcl flow/
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts.mk flow/set_rc.tcl flow/cts_macros.tcl flow/cts_repair.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/route.mk
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_sram_taps.tcl
-FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_figures.tcl
+FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_figures.tcl flow/final_vt.tcl
 
 # STAGES
 .PHONY: synth floorplan place cts route eco final
@@ -78,8 +78,11 @@ eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  && grep -q 'FLW-079[23]' $(FLOW_LOGS)/5_4_eco.log,$(ORFS_HOLD))
 
+# The final stage swaps LVT cells to SLVT where setup or slew still misses
+# (flow/final_vt.tcl, before the final report writes 6_final.*). The hook is
+# given here, since the other stages' configuration files are their inputs.
 final: eco
-	$(call run_stage,final,$(FINAL_INPUTS),do-final do-gds,$(ORFS_HOLD))
+	$(call run_stage,final,$(FINAL_INPUTS),do-final do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_vt.tcl,$(ORFS_HOLD))
 
 # OWN CHECKS
 OPENROAD ?= openroad
