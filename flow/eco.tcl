@@ -34,9 +34,14 @@ source [file dirname $::env(ACL_FLOW_SDC)]/eco_sram_taps.tcl
 set dirty [report_state "routed"]
 eco_taps::report_srams "routed"
 set late [eco_taps::late_srams]
+# extract_parasitics drops the router's patch shapes from the wires in
+# memory, and run 07 lost thousands of them that way (corner spacing and via
+# enclosure at sign-off). So a kept database is copied as a file, and a
+# repaired one is written before it is extracted again.
 if { !$dirty && [llength $late] == 0 } {
   utl::info FLW 792 "nothing to repair, the routed database is kept"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $spef $::env(RESULTS_DIR)/5_4_eco.spef
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
@@ -60,7 +65,7 @@ foreach net [$block getNets] {
 # then setup and hold at both corners together.
 remove_fillers
 global_route -start_incremental
-utl::info FLW 800 "[eco_taps::retap_late_srams] SRAM clock buffers moved to other taps"
+utl::info FLW 800 "[eco_taps::retap_late_srams $late] SRAM clock buffers moved to other taps"
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
@@ -143,15 +148,16 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
 # TIMING AFTER THE REPAIR
+# The final stage reads this SPEF for its threshold-voltage swaps.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
 write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 report_state "repaired"
 eco_taps::report_srams "repaired"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -116,9 +116,13 @@ proc eco_taps::report_srams { label } {
   }
 }
 
-# Moves the late SRAMs' buffer inputs and returns how many moved. An SRAM
-# that is late with no pin in the window is reported and left.
-proc eco_taps::retap_late_srams {} {
+# Moves the buffer inputs of the SRAMs named, which late_srams found before
+# any move, and returns how many moved. A move changes the arrivals of the
+# SRAMs left on the old net in the session, with the old net's extracted wire
+# still annotated: in run 07, tree[4].lo read 7.2 ps early, then past 8 ps
+# once tree[4].hi had left its net, and came out 0.1 ps late after routing.
+# An SRAM with no pin in the window is reported and left.
+proc eco_taps::retap_late_srams { names } {
   variable aim_before
   variable window
   variable stub_ps_per_um
@@ -134,6 +138,9 @@ proc eco_taps::retap_late_srams {} {
       continue
     }
     set name [$sram getName]
+    if { $name ni $names } {
+      continue
+    }
     set buffer [$block findInst ${name}_clock_buffer]
     if { $buffer eq "NULL" } {
       utl::error FLW 795 "$name has no clock buffer of its own"
@@ -142,9 +149,6 @@ proc eco_taps::retap_late_srams {} {
     set earliest [earliest_driver $sram]
     if { $earliest == inf } {
       utl::error FLW 796 "no clk register drives $name"
-    }
-    if { $earliest - $latency >= $move_below } {
-      continue
     }
     set input [$buffer findITerm A]
     set base [expr { $latency - [arrival $input] }]

@@ -7,8 +7,7 @@
 # (its reroute gives new parasitics, which it does not repair again), where
 # one more reroute would take about 100 minutes.
 #
-# The block is extracted and timed at both corners with the flow
-# constraints. Each round swaps the LVT cells on the paths that miss setup
+# The block is timed at both corners with the flow constraints. Each round swaps the LVT cells on the paths that miss setup
 # by 2 ps of margin, and the drivers of pins over their slew limit, to SLVT.
 # A round that leaves hold below 2 ps at either corner, and below where it
 # stood, is taken back and the swaps stop. Registers, clock gates, clock tree cells and SRAMs are never
@@ -20,10 +19,14 @@ read_sdc $::env(ACL_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-set spef $::env(RESULTS_DIR)/6_0_vt.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# The parasitics are those that the repair after routing extracted from the
+# same wires. Extracting here would drop the router's patch shapes from the
+# database that the final report then writes (run 07 lost thousands so).
+# A swap changes no wire.
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+if { ![file readable $spef] } {
+  utl::error FLW 810 "no SPEF of the routed block at $spef"
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
