@@ -8,8 +8,10 @@
 # ungated clk tree, chosen on the extracted arrivals: the SRAM's new clock is
 # its present one, less the arrival at the buffer input, plus the arrival at
 # the new pin and 0.4 ps for each um of new stub wire (run 06 extracted 30 ps
-# over the 80 um stub of tree[3].lo). The aim is the middle of the window
-# that the clock check allows, 0 to 60 ps before the earliest driver, and a
+# over the 80 um stub of tree[3].lo), less 14 ps: in run 07 the three SRAMs
+# moved came out 11 to 16 ps earlier than predicted without it, since a
+# buffer fed over a short stub sees a sharper edge than over the long one it
+# left. The aim is the middle of the window that the clock check allows, 0 to 60 ps before the earliest driver, and a
 # pin is taken only if its prediction lies 10 to 50 ps before it; of those,
 # the nearest pin is preferred by 0.25 ps a um, since a long stub loads its
 # net and its estimate is the least sure. An SRAM is moved when it is clocked
@@ -22,6 +24,7 @@ namespace eval eco_taps {
   variable aim_before 30.0
   variable window {10.0 50.0}
   variable stub_ps_per_um 0.4
+  variable sharper_edge_ps 14.0
   variable radius_um 100.0
   variable move_below 8.0
   variable ps_per_um_cost 0.25
@@ -129,6 +132,7 @@ proc eco_taps::retap_late_srams { names } {
   variable radius_um
   variable move_below
   variable ps_per_um_cost
+  variable sharper_edge_ps
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pins [tree_pins]
@@ -164,7 +168,7 @@ proc eco_taps::retap_late_srams { names } {
       if { $distance > $radius_um } {
         continue
       }
-      set predicted [expr { $base + [arrival $pin] + $stub_ps_per_um * $distance }]
+      set predicted [expr { $base + [arrival $pin] + $stub_ps_per_um * $distance - $sharper_edge_ps }]
       set before [expr { $earliest - $predicted }]
       if { $before < [lindex $window 0] || $before > [lindex $window 1] } {
         continue
