@@ -289,30 +289,37 @@ capacitance 10% inside their limits. Run 05 lost 9 ps of setup from global route
 ``make eco`` (``flow/eco.tcl``) then reads the router's database, extracts it with the platform's rules and reads
 that SPEF for each corner in turn. It then reads each SRAM's clock against the earliest ``clk`` register that
 drives its inputs (``flow/eco_sram_taps.tcl``). When nothing misses and no SRAM is clocked less than 8 ps before
-that register, the routed database is kept as it is. Otherwise the clock buffer of each such SRAM moves its input to
-another pin of the ungated ``clk`` tree. The SRAM's new clock is predicted from the extracted arrivals: its present
-clock, less the arrival at the buffer input, plus the arrival at the new pin and 0.4 ps for each um of new stub
-wire (run 06 extracted 30 ps on the 80 um stub of ``tree[3].lo``). A pin is taken only if the prediction lies 10 to
-50 ps before the driver, aiming at 30 ps, with nearer pins preferred by 0.25 ps a um. Extracted, run 06 clocked
-``tree[3].lo`` 18.8 ps after its driver: the clock tree hook had found a tap 44 ps early on estimated wires and took
-it back as further from its aim of 10 ps early, though it was inside the window that the clock check allows. The 8
-ps allow for the reroute below, which moves every clock wire. The stage then repairs slew and capacitance, then setup and hold (margins of 3 and 5 ps), without pin swaps, gate cloning or buffer removal.
+that register, the router's database file is kept as it is. Otherwise the clock buffer of each such SRAM, all found
+before the first move, moves its input to another pin of the ungated ``clk`` tree. The SRAM's new clock is
+predicted from the extracted arrivals: its present clock, less the arrival at the buffer input, plus the arrival at
+the new pin and 0.4 ps for each um of new stub wire (run 06 extracted 30 ps on the 80 um stub of ``tree[3].lo``),
+less 14 ps, since in run 07 the three SRAMs moved came out 11 to 16 ps earlier than that model without the
+correction: a buffer fed over a short stub sees a sharper edge than over the long one it left. A pin is taken only
+if the prediction lies 10 to 50 ps before the driver, aiming at 30 ps, with nearer pins preferred by 0.25 ps a um.
+Extracted, run 06 clocked ``tree[3].lo`` 18.8 ps after its driver: the clock tree hook had found a tap 44 ps early
+on estimated wires and took it back as further from its aim of 10 ps early, though it was inside the window that the
+clock check allows. The 8 ps allow for the reroute below, which moves every clock wire. The stage then repairs slew
+and capacitance, then setup and hold (margins of 3 and 5 ps), without pin swaps, gate cloning or buffer removal.
 Unchanged cells are locked while the new and resized ones are legalized. Every signal wire is then destroyed and the
 block is routed again on fresh guides, which takes about as long as the first detailed route. Routing only the
 changed nets failed two ways. With the guides of the other nets kept, the router laid every net over its own wires
 (1.5 million markers on run 04). With them cleared, it broke 15,000 untouched nets and crashed (run 05). The
-repaired database replaces ``5_route.odb`` and the final stage reads it. The stage reads ``5_3_fillcell.odb``, so it
-can run again without routing again.
+repaired database replaces ``5_route.odb`` and the final stage reads it. It is written before the block is
+extracted again, because ``extract_parasitics`` drops the router's patch shapes from the wires in memory: run 07
+wrote its database after that extraction and lost thousands of them (corner spacing and V1 enclosure at sign-off).
+The stage reads ``5_3_fillcell.odb``, so it can run again without routing again.
 
 The reroute gives new parasitics, which the stage does not repair again, since one more reroute takes about 100
-minutes. The final stage therefore extracts the filled block once more before its report (``flow/final_vt.tcl``,
-``PRE_FINAL_REPORT_TCL``) and, where setup misses by less than 2 ps of margin or a pin is over its slew limit, swaps
-LVT cells on those paths and those pins' drivers for their SLVT twins, which share footprint and pins and need no new
-placement or routing. Registers, clock gates, clock tree cells and SRAMs are left alone. A round that takes hold below
-2 ps, and below where it stood, at either corner is taken back, and the swaps stop. On run 06's filled block, with
-no repair after routing, one round of 14 swaps took setup from -5.8 to +8.3 ps with hold unchanged at +4.2 ps. The
-27 slew pins there stayed: they are 27 of the 64 loads of one ``BUFx24`` (``place18185``), which was swapped in that
-round without bringing them under the limit, so slew on such a net is left to the repair after routing.
+minutes. The final stage therefore times the filled block once more before its report (``flow/final_vt.tcl``,
+``PRE_FINAL_REPORT_TCL``), on the SPEF that the repair stage extracted from the same wires, and, where setup misses
+by less than 2 ps of margin or a pin is over its slew limit, swaps LVT cells on those paths and those pins' drivers
+for their SLVT twins, which share footprint and pins and need no new placement or routing. Registers, clock gates,
+clock tree cells and SRAMs are left alone. A round that takes hold below 2 ps, and below where it stood, at either
+corner is taken back, and the swaps stop. On run 06's filled block, with no repair after routing, one round of 14
+swaps took setup from -5.8 to +8.3 ps with hold unchanged at +4.2 ps (a trial session on a copy). The 27 slew pins
+there stayed: they are 27 of the 64 loads of one ``BUFx24`` (``place18185``), which was swapped in that round without
+bringing them under the limit. In run 07, one round of 67 swaps took setup from -39.3 to +17.0 ps, with hold at +4.7
+ps, and left 16 slew pins.
 
 Checks
 ======
