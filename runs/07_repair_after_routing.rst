@@ -87,8 +87,8 @@ Causes
 * The repair stage wrote its database after extracting the rerouted block, and the final stage's swaps extracted the
   block again before the final report wrote it. ``extract_parasitics`` drops the router's patch shapes from the wires
   in memory, so both databases lost them: the corner spacing, end-of-line and V1 enclosure markers at sign-off, and
-  the 14 wire pieces missing from the GDS. The same sign-off version passed LVS on run 05's GDS, whose wires came
-  straight from the router.
+  the 14 wire pieces missing from the GDS. The same sign-off version (1.6d), run with ``--only drc,lvs`` on run 05's
+  GDS, whose wires came straight from the router, passed both.
 * The hold miss is an input path: ``scan_in[9]`` through its port buffer to a scan input under
   ``clknet_1_0_0_clk_regs``, which carried two moved SRAM clock buffers and their stubs (68 um in all) after the
   repair. The repair saw that net without the new stubs.
