@@ -69,11 +69,11 @@ typical delay in all three models, so the ``.lib`` figures are estimates. ``scan
 functional mode and have no arcs, and neither have ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which the block does
 not use. The models list ``VDD`` and ``VSS`` as inputs without arcs.
 
-We wrote the views with ``make views-only``, first from the run 04 database and then from run 06's final database
-(routed, not signed off). ``make views`` itself, with the flow run before it, has not been run yet. The figures below
-are read from the models, the clock-to-output at the 5.76 fF point of the load axis. The two clock-to-output rows
-come from run 06, the other rows from run 04. In the run 04 models the fast clock-to-output is below the slow one on
-every output. Of the run 06 models only the rows below were read.
+The views were written with ``make views-only``, first from the run 04 database and last from run 08's final
+database (routed, repaired after routing, not signed off). ``make views`` itself, with the flow run before it, has not
+been run yet. The figures below are read from the models, the clock-to-output at the 5.76 fF point of the load axis.
+The two clock-to-output rows come from run 08, the other rows from run 04. In the run 04 models the fast
+clock-to-output is below the slow one on every output. Of the run 08 models only the rows below were read.
 
 .. list-table::
    :header-rows: 1
@@ -82,14 +82,14 @@ every output. Of the run 06 models only the rows below were read.
      - ss
      - tt
      - ff
-   * - ``clk`` to ``res_valid`` (run 06)
-     - 519.4
-     - 390.2
-     - 320.0
-   * - ``axi_clk`` to ``s_axi_rvalid`` (run 06)
-     - 521.8
-     - 379.4
-     - 296.8
+   * - ``clk`` to ``res_valid`` (run 08)
+     - 527.5
+     - 395.2
+     - 323.6
+   * - ``axi_clk`` to ``s_axi_rvalid`` (run 08)
+     - 520.2
+     - 378.4
+     - 296.1
    * - ``hdr_valid`` setup to ``clk`` (run 04)
      - 51.1
      - 36.6

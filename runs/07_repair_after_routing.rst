@@ -4,7 +4,7 @@ Run 07: repair after routing, run to its end
 
 Run 07 is run 06's routed block (the router's ``5_3_fillcell.odb``) taken through the repair stage after routing to
 its end for the first time, then through the final stage with the threshold-voltage swaps and ``signoff run``, with
-the flow of commits e74fb3c and 8dafad4, 8 threads. It decided three changes, listed at the end, which run 08 carries.
+the flow of commit 8dafad4, 8 threads. It decided three changes, listed at the end, which run 08 carries.
 
 Repair after routing
 ====================

@@ -17,3 +17,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 06,8530934,final,-5.8,-9.0,2.9,0,0,13472,sign-off on the routed database without repair after routing (SS setup; SS hold); clock slew 43.3 ps at TT; 14 slew pins at TT and 27 at FF; SIGNOFF FAIL on a stale pending row
 07,8dafad4,route,-39.3,,3.7,,0,,repair after routing to its end: 3 SRAM clock buffers moved; 6 slew buffers; 139 resized; 1 hold buffer; full reroute 0 violations; 95 min
 07,8dafad4,final,17.0,0,-2.9,,37264,13473,sign-off after 67 SLVT swaps (SS setup; FF hold at scan_in[9]); patch shapes lost to extraction before the database was written; 16 slew pins; SIGNOFF FAIL
+08,582b927,route,-35.9,,3.4,,0,,repair after routing with patches kept: 4 SRAM clock buffers moved; 6 slew buffers; 95 resized; 1 hold buffer; full reroute 0 violations
+08,582b927,final,4.4,0,3.4,,0,13473,sign-off after 52 SLVT swaps (SS setup; FF hold); DRC LVS and routing pass; 11 slew pins at FF; SIGNOFF FAIL on a stale pending row

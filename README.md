@@ -8,35 +8,35 @@ action with the packet's handle. It sustains one packet every two cycles at 1.06
 counters are reached over AXI4-Lite. The block is laid out flat in ASAP7 with OpenROAD-flow-scripts and 20 SRAM
 macros.
 
-![routed block, run 06](runs/06_routed_layout.png)
+![routed block, run 08](runs/08_routed_layout.png)
 
-*Routed block (run 06), routes on M4 to M7: header window SRAMs at the west end, tree level pairs alternating north
+*Routed block (run 08), routes on M4 to M7: header window SRAMs at the west end, tree level pairs alternating north
 and south, action SRAMs at the east end, logic in the middle band. The dense vertical band near the west end is the
 header and field-vector bus.*
 
 ## Targets
 
-Figures come from the runs named. The block is **not signed off**: the last `signoff` run (on run 06, routed without
-the repair after routing) fails on setup by 5.8 ps at two SRAM address pins and on data slew at TT and FF, as listed in
-`signoff/pending`. Figures that involve the SRAMs rest on their typical-only views and are estimates.
+Figures come from the runs named. The block is **not signed off**: the last `signoff` run (run 08, with the repair
+after routing and the final SLVT swaps) passes setup, hold, DRC, LVS and routing, and leaves data slew open at FF (11
+pins, up to 329.8 ps against 320), as listed in `signoff/pending` with the record row and the own clock check. Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS -5.8 ps, TNS -9.0 ps, 2 endpoints at SRAM addresses (estimate) | run 06 |
-| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 06 |
-| hold | 8 ps uncertainty, SS and FF | sign-off: +2.9 ps at SS, +4.2 ps at FF | run 06 |
-| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` 276.2 to 334.0 ps, skew 57.8 ps; `axi_clk` skew 22.4 ps; -45.8 to 20.6 ps between them; `tree[3].lo` 18.8 ps after its driver | run 06 |
-| clock slew | 60 ps at TT (sign-off) | 43.3 ps | run 06 |
-| port skew | 47 ps for `clk` (sign-off) | 28.1 ps at SS | run 06 |
-| data slew | Liberty limit, 320 ps | 14 pins over at TT, 27 at FF (up to 367.5 ps); SS passes | run 06 |
+| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS +4.4 ps at SS, +147.3 ps at TT (SRAM paths are estimates) | run 08 |
+| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 08 |
+| hold | 8 ps uncertainty, SS and FF | sign-off: +3.5 ps at SS, +3.4 ps at FF | run 08 |
+| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` 275.5 to 335.8 ps, skew 60.3 ps; `axi_clk` skew 22.5 ps; -46.2 to 21.4 ps between them; `tree[6].lo` 0.8 ps after its driver, the other 19 SRAMs 0.4 to 34.8 ps before theirs | run 08 |
+| clock slew | 60 ps at TT (sign-off) | 43.2 ps | run 08 |
+| port skew | 47 ps for `clk` (sign-off) | 28.6 ps at SS | run 08 |
+| data slew | Liberty limit, 320 ps | 11 pins over at FF (up to 329.8 ps); SS and TT pass | run 08 |
 | throughput | at most 2.0 cycles per packet | 2.000 | bench `+test=workload` |
 | key to action | at most 20 cycles | 18 | bench `+test=workload` |
 | size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,118 cells at synthesis, 20 macros | run 06 |
-| SLVT share | at most 35% of cells | 6.1% routed (own check) | run 06 |
+| SLVT share | at most 35% of cells | 6.3% routed (own check) | run 08 |
 | starting utilization | 48% | 48.3% of 336.96 x 168.48 um | run 01c |
-| static IR drop | at most 3% per rail | 1.40% VDD, 1.76% VSS, fed at the 17 M9 supply pins of each rail | run 06 |
-| DRC and LVS | no class of error beyond a stock block's | both pass | run 06 |
-| sign-off | SIGNOFF PASS at every check | SIGNOFF FAIL: 24 checks pass; slack, electrical and record open; clocks failed only on its pending clock slew row, which nothing failed any more and which is now removed | run 06 |
+| static IR drop | at most 3% per rail | 1.40% VDD, 1.76% VSS, fed at the 17 M9 supply pins of each rail | run 08 |
+| DRC and LVS | no class of error beyond a stock block's | both pass | run 08 |
+| sign-off | SIGNOFF PASS at every check | SIGNOFF FAIL: 26 checks pass; electrical (data slew) and record open; slack failed only on its pending setup row, which nothing failed any more and which is now removed | run 08 |
 | coverage | 90% of lines and branches, in CI from RTL freeze | 100% lines, 99.3% branches; mutants 28 of 30 and 20 of 20 | `make bench` |
 
 ## Using it
@@ -76,6 +76,7 @@ review or a failing test, and coverage runs in CI.
 
 Closed: specification and review table, RTL at full size, reference model and testbench (all twelve runs pass),
 constraints for `func` and `shift`, floorplan, power grid, scan chains, placement, clock trees with clock gate and SRAM
-taps, routing and GDS, sign-off of every check but slack and electrical (run 06), hand-off views written from run 06.
-Open: the items in `signoff/pending`, the repair stage after routing on a full pass, and the hand-off views on a
-signed-off database.
+taps, routing and GDS, repair after routing with a full reroute and final SLVT swaps, sign-off of every check but
+electrical (data slew) and record (run 08), hand-off views written from run 08.
+Open: the items in `signoff/pending` (data slew at FF, the record, and one SRAM 0.8 ps late in the own clock check),
+and the hand-off views on a signed-off database.
