@@ -319,7 +319,8 @@ corner is taken back, and the swaps stop. On run 06's filled block, with no repa
 swaps took setup from -5.8 to +8.3 ps with hold unchanged at +4.2 ps (a trial session on a copy). The 27 slew pins
 there stayed: they are 27 of the 64 loads of one ``BUFx24`` (``place18185``), which was swapped in that round without
 bringing them under the limit. In run 07, one round of 67 swaps took setup from -39.3 to +17.0 ps, with hold at +4.7
-ps, and left 16 slew pins.
+ps, and left 16 slew pins; in run 08, one round of 52 swaps took it from -35.9 to +4.4 ps, with hold at +3.4 ps, and
+left 11.
 
 Checks
 ======
