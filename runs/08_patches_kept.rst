@@ -112,6 +112,36 @@ Sign-off
      - 1.40%, 1.76%
      - 1.40%, 1.76%
 
+Timing per mode and corner (sign-off, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``func``
+     - +4.4
+     - +147.3
+     - +210.4
+     - +3.5
+     - +6.9
+     - +3.4
+   * - ``shift``
+     - +5376.2
+     - +5554.9
+     - +5654.3
+     - +3.5
+     - +6.9
+     - +3.4
+
+Global route overflow is run 06's (0); the routed block has 0 router violations and 0 DRC markers at sign-off. The
+final report counts 8,415 hold cells, 45 of them on SRAM inputs (design-review finding 17).
+
 The slack check failed only on its pending setup row, which nothing failed any more, and that row is removed. The
 open items are data slew at FF and the record. The final database is 284 MB against run 07's 254 MB: the patch shapes
 are in it.
