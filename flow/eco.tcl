@@ -16,6 +16,10 @@ set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
+# Nets that the repair changes lose their extracted parasitics. With the
+# placement estimate set up first, the resizer estimates their wire again
+# after each change; without it, it timed them with no wire at all (run 08).
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -31,6 +35,7 @@ proc report_state { label } {
 }
 
 source [file dirname $::env(ACL_FLOW_SDC)]/eco_sram_taps.tcl
+source [file dirname $::env(ACL_FLOW_SDC)]/eco_split.tcl
 set dirty [report_state "routed"]
 eco_taps::report_srams "routed"
 set late [eco_taps::late_srams]
@@ -63,10 +68,20 @@ foreach net [$block getNets] {
 # SRAMs clocked after or just before their earliest driver move their clock
 # buffer's input first (flow/eco_sram_taps.tcl). Then slew and capacitance,
 # then setup and hold at both corners together.
+# The slew and capacitance margins are 20%: the reroute that follows moves
+# every wire, and run 08 came out of it with 12 slew pins from a repair that
+# had left none at a 5% margin; many unchanged nets read 240 to 300 ps before
+# it. A changed net with a long column of loads is split as well
+# (flow/eco_split.tcl), since its estimate is the least sure.
 remove_fillers
 global_route -start_incremental
 utl::info FLW 800 "[eco_taps::retap_late_srams $late] SRAM clock buffers moved to other taps"
-repair_design -slew_margin 5 -cap_margin 5 -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+set splits [eco_split_loads [eco_changed_nets $before $net_pins] 24 160.0 16 BUFx4f_ASAP7_75t_L]
+utl::info FLW 802 "$splits buffers added to split columns of loads"
+if { $splits > 0 } {
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+}
 repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
@@ -88,26 +103,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if { [dict exists $before $name] && [dict get $before $name] eq $state } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { ![$net isSpecial] && (![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]]) } {
-    dict set touched $name $net
-  }
-}
+set touched [eco_changed_nets $before $net_pins]
 utl::info FLW 793 "[dict size $touched] nets changed by the repair"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 

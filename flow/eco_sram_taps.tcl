@@ -15,8 +15,10 @@
 # pin is taken only if its prediction lies 10 to 50 ps before it; of those,
 # the nearest pin is preferred by 0.25 ps a um, since a long stub loads its
 # net and its estimate is the least sure. An SRAM is moved when it is clocked
-# less than 8 ps before its earliest driver, because the reroute that follows
-# moves every clock wire and with it the arrivals by a few ps. Every wire is
+# less than 15 ps before its earliest driver, because the reroute that follows
+# moves every clock wire and with it the arrivals: in run 08 the SRAMs left
+# in place came out up to 10.8 ps later than before it (tree[6].lo, from
+# 10.0 ps early to 0.8 ps late), past the 8 ps that was allowed then. Every wire is
 # routed again after the repair, so a new stub costs no extra step. The
 # arrivals are the flow's, with its 5% OCV derates; the clock check reads
 # them without, which scales both sides of each figure alike.
@@ -26,7 +28,7 @@ namespace eval eco_taps {
   variable stub_ps_per_um 0.4
   variable sharper_edge_ps 14.0
   variable radius_um 100.0
-  variable move_below 8.0
+  variable move_below 15.0
   variable ps_per_um_cost 0.25
 }
 

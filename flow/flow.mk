@@ -48,7 +48,7 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.mk flow/make_tracks.tcl f
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/place.mk flow/scan_stitch.tcl flow/place_checks.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts.mk flow/set_rc.tcl flow/cts_macros.tcl flow/cts_repair.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/route.mk
-ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_sram_taps.tcl
+ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_sram_taps.tcl flow/eco_split.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_figures.tcl flow/final_vt.tcl
 
 # STAGES
