@@ -288,18 +288,32 @@ capacitance 10% inside their limits. Run 05 lost 9 ps of setup from global route
 
 ``make eco`` (``flow/eco.tcl``) then reads the router's database, extracts it with the platform's rules and reads
 that SPEF for each corner in turn. It then reads each SRAM's clock against the earliest ``clk`` register that
-drives its inputs (``flow/eco_sram_taps.tcl``). When nothing misses and no SRAM is clocked less than 8 ps before
+drives its inputs (``flow/eco_sram_taps.tcl``). When nothing misses and no SRAM is clocked less than 15 ps before
 that register, the router's database file is kept as it is. Otherwise the clock buffer of each such SRAM, all found
 before the first move, moves its input to another pin of the ungated ``clk`` tree. The SRAM's new clock is
 predicted from the extracted arrivals: its present clock, less the arrival at the buffer input, plus the arrival at
 the new pin and 0.4 ps for each um of new stub wire (run 06 extracted 30 ps on the 80 um stub of ``tree[3].lo``),
 less 14 ps, since in run 07 the three SRAMs moved came out 11 to 16 ps earlier than that model without the
 correction: a buffer fed over a short stub sees a sharper edge than over the long one it left. A pin is taken only
-if the prediction lies 10 to 50 ps before the driver, aiming at 30 ps, with nearer pins preferred by 0.25 ps a um.
+if the prediction lies 10 to 40 ps before the driver, aiming at 20 ps, with nearer pins preferred by 0.25 ps a um.
+The clock check allows 0 to 60 ps, but every ps that an SRAM is clocked earlier comes off the paths into it: run 08
+aimed at 30 ps, and its worst setup endpoint was the input of ``tree[5].lo``, which it had moved to 16.5 ps early.
 Extracted, run 06 clocked ``tree[3].lo`` 18.8 ps after its driver: the clock tree hook had found a tap 44 ps early
 on estimated wires and took it back as further from its aim of 10 ps early, though it was inside the window that the
-clock check allows. The 8 ps allow for the reroute below, which moves every clock wire. The stage then repairs slew
-and capacitance, then setup and hold (margins of 3 and 5 ps), without pin swaps, gate cloning or buffer removal.
+clock check allows. The 15 ps allow for the reroute below, which moves every clock wire: run 08 moved SRAMs only when
+less than 8 ps early, and an SRAM that it left 10.0 ps early (``tree[6].lo``) came out of the reroute 0.8 ps late.
+The stage then repairs slew and capacitance with 20% margins, then setup and hold (margins of 3 and 5 ps), without
+pin swaps, gate cloning or buffer removal. After the SRAM moves, the resizer's parasitic source is set to the
+placement estimate without estimating any net, so that a net the repair changes is timed on estimated wire instead of
+none while the others keep their extracted parasitics (set before the moves, it stopped the repair on EST-0104). Run 08 repaired at 5% margins with no wire on the
+changed nets; its reroute left 12 slew pins where the repair had left none, and many unchanged nets read 240 to 300
+ps against the 320 ps limit before it. A changed net with at least 24 loads and more than 160 ps of load slew on the
+estimate has its loads halved across the longer side of their box until each group has at most 16, each group behind
+a ``BUFx4f`` at its centre, and slew and capacitance are repaired once more (``flow/eco_split.tcl``). Such a net is
+a column of loads that the router chains with an M2 jog and a via pair per load: run 08's ``net28079`` (64 loads over
+43 um) came out of the reroute at 329.8 ps at FF. Replayed on run 06's routed database, the matching net (61 loads)
+read 94 ps without wire and 186 ps on the estimate; split, its groups read 56 ps, and setup went from -0.4 to +0.7
+ps (a trial session on a copy, run 09's settings).
 Unchanged cells are locked while the new and resized ones are legalized. Every signal wire is then destroyed and the
 block is routed again on fresh guides, which takes about as long as the first detailed route. Routing only the
 changed nets failed two ways. With the guides of the other nets kept, the router laid every net over its own wires

@@ -16,10 +16,6 @@ set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
-# Nets that the repair changes lose their extracted parasitics. With the
-# placement estimate set up first, the resizer estimates their wire again
-# after each change; without it, it timed them with no wire at all (run 08).
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -76,6 +72,14 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 utl::info FLW 800 "[eco_taps::retap_late_srams $late] SRAM clock buffers moved to other taps"
+# From here the resizer estimates the wire of each net that it changes from
+# the placement, and the other nets keep their extracted parasitics; run 08
+# timed the changed nets with no wire at all. The source is set without
+# estimate_parasitics, which would replace every extracted net, and after the
+# SRAM moves, whose edits the resizer does not track: with the estimate set
+# up before them, repair_design stopped on EST-0104 (inconsistent parasitics
+# state) in the first try of run 09.
+est::set_parasitics_src placement
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 set splits [eco_split_loads [eco_changed_nets $before $net_pins] 24 160.0 16 BUFx4f_ASAP7_75t_L]
 utl::info FLW 802 "$splits buffers added to split columns of loads"

@@ -11,8 +11,11 @@
 # over the 80 um stub of tree[3].lo), less 14 ps: in run 07 the three SRAMs
 # moved came out 11 to 16 ps earlier than predicted without it, since a
 # buffer fed over a short stub sees a sharper edge than over the long one it
-# left. The aim is the middle of the window that the clock check allows, 0 to 60 ps before the earliest driver, and a
-# pin is taken only if its prediction lies 10 to 50 ps before it; of those,
+# left. The clock check allows 0 to 60 ps before the earliest driver. The
+# aim is 20 ps before it, and a pin is taken only if its prediction lies 10
+# to 40 ps before it: every ps that an SRAM is clocked earlier comes off the
+# paths into it, and run 08's worst setup endpoint was the input of an SRAM
+# that it had moved to 16.5 ps early (tree[5].lo). Of the pins taken,
 # the nearest pin is preferred by 0.25 ps a um, since a long stub loads its
 # net and its estimate is the least sure. An SRAM is moved when it is clocked
 # less than 15 ps before its earliest driver, because the reroute that follows
@@ -23,8 +26,8 @@
 # arrivals are the flow's, with its 5% OCV derates; the clock check reads
 # them without, which scales both sides of each figure alike.
 namespace eval eco_taps {
-  variable aim_before 30.0
-  variable window {10.0 50.0}
+  variable aim_before 20.0
+  variable window {10.0 40.0}
   variable stub_ps_per_um 0.4
   variable sharper_edge_ps 14.0
   variable radius_um 100.0
