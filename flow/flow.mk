@@ -159,11 +159,13 @@ place-timing: place
 # command in both modes, then the project's own checks that the command does
 # not run, given as make targets. A failure does not stop the later checks.
 SIGNOFF_SCRIPTS ?=
+# SIGNOFF_FLAGS=--record writes the run's main figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: final
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) || failed="signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="signoff"; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
