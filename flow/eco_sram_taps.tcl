@@ -124,12 +124,33 @@ proc eco_taps::report_srams { label } {
   }
 }
 
+# Nets that feed an SRAM's own clock buffer.
+proc eco_taps::sram_tap_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match *_clock_buffer [$inst getName]] } {
+      set net [[$inst findITerm A] getNet]
+      if { $net ne "NULL" } {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return $nets
+}
+
 # Moves the buffer inputs of the SRAMs named, which late_srams found before
 # any move, and returns how many moved. A move changes the arrivals of the
 # SRAMs left on the old net in the session, with the old net's extracted wire
 # still annotated: in run 07, tree[4].lo read 7.2 ps early, then past 8 ps
 # once tree[4].hi had left its net, and came out 0.1 ps late after routing.
 # An SRAM with no pin in the window is reported and left.
+# A net that already feeds an SRAM clock buffer is never a target, so each
+# net takes at most one: in run 09, two buffers and 120 um of stub joined the
+# net of window.sram_a's buffer, whose BUFx8 then drove 40.6 fF in 70 ps at
+# FF, and sram_a went from 17.1 ps early to 8.2 ps late without being moved.
+# The three SRAMs so joined came out 10 to 25 ps later after routing, and 76
+# of the run's 81 hold misses lay on the inputs of sram_a and tree[0].lo,
+# one of the two that joined it.
 proc eco_taps::retap_late_srams { names } {
   variable aim_before
   variable window
@@ -164,8 +185,10 @@ proc eco_taps::retap_late_srams { names } {
     lassign [centre $input] x y
     set best ""
     set best_cost inf
+    set taken [sram_tap_nets]
     foreach pin $pins {
-      if { [$pin getNet] eq [$input getNet] || [$pin getInst] eq $buffer } {
+      if { [$pin getNet] eq [$input getNet] || [$pin getInst] eq $buffer
+           || [dict exists $taken [[$pin getNet] getName]] } {
         continue
       }
       lassign [centre $pin] px py
@@ -185,8 +208,8 @@ proc eco_taps::retap_late_srams { names } {
       }
     }
     if { $best eq "" } {
-      utl::warn FLW 797 [format "%s clocked %+.1f ps from its earliest driver, no tap within %.0f um predicts 10 to 50 ps before it" \
-        $name [expr { $latency - $earliest }] $radius_um]
+      utl::warn FLW 797 [format "%s clocked %+.1f ps from its earliest driver, no free tap within %.0f um predicts %.0f to %.0f ps before it" \
+        $name [expr { $latency - $earliest }] $radius_um {*}$window]
       continue
     }
     lassign $best pin predicted distance
