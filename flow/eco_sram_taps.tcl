@@ -145,12 +145,11 @@ proc eco_taps::sram_tap_nets {} {
 # once tree[4].hi had left its net, and came out 0.1 ps late after routing.
 # An SRAM with no pin in the window is reported and left.
 # A net that already feeds an SRAM clock buffer is never a target, so each
-# net takes at most one: in run 09, two buffers and 120 um of stub joined the
-# net of window.sram_a's buffer, whose BUFx8 then drove 40.6 fF in 70 ps at
-# FF, and sram_a went from 17.1 ps early to 8.2 ps late without being moved.
-# The three SRAMs so joined came out 10 to 25 ps later after routing, and 76
-# of the run's 81 hold misses lay on the inputs of sram_a and tree[0].lo,
-# one of the two that joined it.
+# net takes at most one: in run 09, the SRAMs left on nets that a move joined
+# came out up to 25 ps later after the reroute (window.sram_a, from 17.1 ps
+# early to 8.2 ps late, behind a BUFx8 that then drove 40.6 fF in 70 ps at
+# FF), and 76 of the run's 81 hold misses lay on the inputs of sram_a and of
+# tree[0].lo, which had joined its net.
 proc eco_taps::retap_late_srams { names } {
   variable aim_before
   variable window
