@@ -286,42 +286,48 @@ Global routing repairs timing at both corners from its own parasitics, with setu
 capacitance 10% inside their limits. Run 05 lost 9 ps of setup from global route to the extracted routed block, and
 60 pins crossed the slew limit there. Detailed routing and filler cells follow in the stock scripts.
 
-``make eco`` (``flow/eco.tcl``) then reads the router's database, extracts it with the platform's rules and reads
-that SPEF for each corner in turn. It then reads each SRAM's clock against the earliest ``clk`` register that
-drives its inputs (``flow/eco_sram_taps.tcl``). When nothing misses and no SRAM is clocked less than 15 ps before
-that register, the router's database file is kept as it is. Otherwise the clock buffer of each such SRAM, all found
-before the first move, moves its input to another pin of the ungated ``clk`` tree. The SRAM's new clock is
-predicted from the extracted arrivals: its present clock, less the arrival at the buffer input, plus the arrival at
-the new pin and 0.4 ps for each um of new stub wire (run 06 extracted 30 ps on the 80 um stub of ``tree[3].lo``),
-less 14 ps, since in run 07 the three SRAMs moved came out 11 to 16 ps earlier than that model without the
-correction: a buffer fed over a short stub sees a sharper edge than over the long one it left. A pin is taken only
-if the prediction lies 10 to 40 ps before the driver, aiming at 20 ps, with nearer pins preferred by 0.25 ps a um.
-The clock check allows 0 to 60 ps, but every ps that an SRAM is clocked earlier comes off the paths into it: run 08
-aimed at 30 ps, and its worst setup endpoint was the input of ``tree[5].lo``, which it had moved to 16.5 ps early.
-Extracted, run 06 clocked ``tree[3].lo`` 18.8 ps after its driver: the clock tree hook had found a tap 44 ps early
-on estimated wires and took it back as further from its aim of 10 ps early, though it was inside the window that the
-clock check allows. The 15 ps allow for the reroute below, which moves every clock wire: run 08 moved SRAMs only when
-less than 8 ps early, and an SRAM that it left 10.0 ps early (``tree[6].lo``) came out of the reroute 0.8 ps late.
-The stage then repairs slew and capacitance with 20% margins, then setup and hold (margins of 3 and 5 ps), without
-pin swaps, gate cloning or buffer removal. After the SRAM moves, the resizer's parasitic source is set to the
-placement estimate without estimating any net, so that a net the repair changes is timed on estimated wire instead of
-none while the others keep their extracted parasitics (set before the moves, it stopped the repair on EST-0104). Run 08 repaired at 5% margins with no wire on the
-changed nets; its reroute left 12 slew pins where the repair had left none, and many unchanged nets read 240 to 300
-ps against the 320 ps limit before it. A changed net with at least 24 loads and more than 160 ps of load slew on the
-estimate has its loads halved across the longer side of their box until each group has at most 16, each group behind
-a ``BUFx4f`` at its centre, and slew and capacitance are repaired once more (``flow/eco_split.tcl``). Such a net is
-a column of loads that the router chains with an M2 jog and a via pair per load: run 08's ``net28079`` (64 loads over
-43 um) came out of the reroute at 329.8 ps at FF. Replayed on run 06's routed database, the matching net (61 loads)
-read 94 ps without wire and 186 ps on the estimate; split, its groups read 56 ps, and setup went from -0.4 to +0.7
-ps (a trial session on a copy, run 09's settings).
+``make eco`` (``flow/eco.tcl``) then reads the router's database, extracts it with the platform's rules and reads that
+SPEF for each corner in turn. It then reads each SRAM's clock against the earliest ``clk`` register that drives its
+inputs (``flow/eco_sram_taps.tcl``). When nothing misses and no SRAM is clocked less than 15 ps before that register,
+the router's database file is kept as it is. Otherwise the clock buffer of each such SRAM, all found before the first
+move, moves its input to another pin of the ungated ``clk`` tree. The SRAM's new clock is predicted from the extracted
+arrivals: its present clock, less the arrival at the buffer input, plus the arrival at the new pin and 0.4 ps for each
+um of new stub wire (run 06 extracted 30 ps on the 80 um stub of ``tree[3].lo``), less 14 ps, since in run 07 the
+three SRAMs moved came out 11 to 16 ps earlier than that model without the correction: a buffer fed over a short stub
+sees a sharper edge than over the long one it left. A pin is taken only if the prediction lies 10 to 40 ps before the
+driver, aiming at 20 ps, with nearer pins preferred by 0.25 ps a um. A pin on a net that already feeds an SRAM clock
+buffer is never taken, so each net takes at most one. In run 09, seven of eight moves joined such nets (one of them a
+net that an earlier move had joined), the eleven SRAMs already on them came out 0.7 to 25.3 ps later after the
+reroute, and hold at FF fell to -13.5 ps on 81 inputs, 76 of them of ``window.sram_a`` and ``tree[0].lo``. Those two
+sat on ``clknet_leaf_0_clk``, whose ``BUFx8`` drove two moved buffers and 120 um of new stub besides sram_a's own and
+took 70 ps at FF. The one move to a free net (``tree[3].lo``) landed 2.5 ps from its prediction. The clock check
+allows 0 to 60 ps, but every ps that an SRAM is clocked earlier comes off the paths into it: run 08 aimed at 30 ps,
+and its worst setup endpoint was the input of ``tree[5].lo``, which it had moved to 16.5 ps early. Extracted, run 06
+clocked ``tree[3].lo`` 18.8 ps after its driver: the clock tree hook had found a tap 44 ps early on estimated wires
+and took it back as further from its aim of 10 ps early, though it was inside the window that the clock check allows.
+The 15 ps allow for the reroute below, which moves every clock wire: run 08 moved SRAMs only when less than 8 ps
+early, and an SRAM that it left 10.0 ps early (``tree[6].lo``) came out of the reroute 0.8 ps late. The stage then
+repairs slew and capacitance with 20% margins, then setup and hold (margins of 3 and 5 ps), without pin swaps, gate
+cloning or buffer removal. After the SRAM moves, the resizer's parasitic source is set to the placement estimate
+without estimating any net, so that a net the repair changes is timed on estimated wire instead of none while the
+others keep their extracted parasitics (set before the moves, it stopped the repair on EST-0104). Run 08 repaired at
+5% margins with no wire on the changed nets; its reroute left 12 slew pins where the repair had left none, and many
+unchanged nets read 240 to 300 ps against the 320 ps limit before it. A changed net with at least 24 loads and more
+than 160 ps of load slew on the estimate has its loads halved across the longer side of their box until each group has
+at most 16, each group behind a ``BUFx4f`` at its centre, and slew and capacitance are repaired once more
+(``flow/eco_split.tcl``). Such a net is a column of loads that the router chains with an M2 jog and a via pair per
+load: run 08's ``net28079`` (64 loads over 43 um) came out of the reroute at 329.8 ps at FF. Replayed on run 06's
+routed database, the matching net (61 loads) read 94 ps without wire and 186 ps on the estimate; split, its groups
+read 56 ps, and setup went from -0.4 to +0.7 ps (a trial session on a copy, run 09's settings). In run 09 the split
+took 24 columns of 25 to 118 loads apart with 124 buffers, and the rerouted block had no slew pin at any corner.
 Unchanged cells are locked while the new and resized ones are legalized. Every signal wire is then destroyed and the
-block is routed again on fresh guides, which takes about as long as the first detailed route. Routing only the
-changed nets failed two ways. With the guides of the other nets kept, the router laid every net over its own wires
-(1.5 million markers on run 04). With them cleared, it broke 15,000 untouched nets and crashed (run 05). The
-repaired database replaces ``5_route.odb`` and the final stage reads it. It is written before the block is
-extracted again, because ``extract_parasitics`` drops the router's patch shapes from the wires in memory: run 07
-wrote its database after that extraction and lost thousands of them (corner spacing and V1 enclosure at sign-off).
-The stage reads ``5_3_fillcell.odb``, so it can run again without routing again.
+block is routed again on fresh guides, which takes about as long as the first detailed route. Routing only the changed
+nets failed two ways. With the guides of the other nets kept, the router laid every net over its own wires (1.5
+million markers on run 04). With them cleared, it broke 15,000 untouched nets and crashed (run 05). The repaired
+database replaces ``5_route.odb`` and the final stage reads it. It is written before the block is extracted again,
+because ``extract_parasitics`` drops the router's patch shapes from the wires in memory: run 07 wrote its database
+after that extraction and lost thousands of them (corner spacing and V1 enclosure at sign-off). The stage reads
+``5_3_fillcell.odb``, so it can run again without routing again.
 
 The reroute gives new parasitics, which the stage does not repair again, since one more reroute takes about 100
 minutes. The final stage therefore times the filled block once more before its report (``flow/final_vt.tcl``,

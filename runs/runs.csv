@@ -19,3 +19,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 07,8dafad4,final,17.0,0,-2.9,,37264,13473,sign-off after 67 SLVT swaps (SS setup; FF hold at scan_in[9]); patch shapes lost to extraction before the database was written; 16 slew pins; SIGNOFF FAIL
 08,582b927,route,-35.9,,3.4,,0,,repair after routing with patches kept: 4 SRAM clock buffers moved; 6 slew buffers; 95 resized; 1 hold buffer; full reroute 0 violations
 08,582b927,final,4.4,0,3.4,,0,13473,sign-off after 52 SLVT swaps (SS setup; FF hold); DRC LVS and routing pass; 11 slew pins at FF; SIGNOFF FAIL on a stale pending row
+09,0e47d39,cts,0.0,0,7.7,,,,clean build on a new machine; 815 hold buffers and 62 setup buffers in the tree stage's repair; 1 clock net split for slew
+09,0e47d39,grt,14.8,0,9.1,0,,13803,after repair on global route parasitics; 338 hold buffers added; 52.8% utilization
+09,0e47d39,route,2.7,,-13.5,,0,,repair after routing: 8 SRAM clock buffers moved (7 onto nets that fed other SRAMs); 124 buffers split 24 load columns; 81 hold buffers; 0 slew pins; full reroute 0 violations
+09,0e47d39,final,2.7,0,-13.5,,0,13568,sign-off (SS setup; FF hold at 81 SRAM inputs); data slew passes at every corner; DRC LVS and routing pass; own clock check fails (3 SRAMs late; clk reaches 364.5 ps); SIGNOFF FAIL

@@ -8,35 +8,37 @@ action with the packet's handle. It sustains one packet every two cycles at 1.06
 counters are reached over AXI4-Lite. The block is laid out flat in ASAP7 with OpenROAD-flow-scripts and 20 SRAM
 macros.
 
-![routed block, run 08](runs/08_routed_layout.png)
+![routed block, run 09](runs/09_routed_layout.png)
 
-*Routed block (run 08), routes on M4 to M7: header window SRAMs at the west end, tree level pairs alternating north
+*Routed block (run 09), routes on M4 to M7: header window SRAMs at the west end, tree level pairs alternating north
 and south, action SRAMs at the east end, logic in the middle band. The dense vertical band near the west end is the
 header and field-vector bus.*
 
 ## Targets
 
-Figures come from the runs named. The block is **not signed off**: the last `signoff` run (run 08, with the repair
-after routing and the final SLVT swaps) passes setup, hold, DRC, LVS and routing, and leaves data slew open at FF (11
-pins, up to 329.8 ps against 320), as listed in `signoff/pending` with the record row and the own clock check. Figures that involve the SRAMs rest on their typical-only views and are estimates.
+Figures come from the runs named. The block is **not signed off**. The last `signoff` run (run 09, a clean build
+with the repair after routing) passes setup, data slew, DRC, LVS and routing, and misses hold at FF by 13.5 ps on 81
+SRAM inputs, where the repair's SRAM clock moves had loaded the clock nets of two SRAMs. The own clock check fails on
+the same moves. Run 08 had passed hold (+3.4 ps) and missed data slew at FF. `signoff/pending` lists each miss.
+Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS +4.4 ps at SS, +147.3 ps at TT (SRAM paths are estimates) | run 08 |
-| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 08 |
-| hold | 8 ps uncertainty, SS and FF | sign-off: +3.5 ps at SS, +3.4 ps at FF | run 08 |
-| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` 275.5 to 335.8 ps, skew 60.3 ps; `axi_clk` skew 22.5 ps; -46.2 to 21.4 ps between them; `tree[6].lo` 0.8 ps after its driver, the other 19 SRAMs 0.4 to 34.8 ps before theirs | run 08 |
-| clock slew | 60 ps at TT (sign-off) | 43.2 ps | run 08 |
-| port skew | 47 ps for `clk` (sign-off) | 28.6 ps at SS | run 08 |
-| data slew | Liberty limit, 320 ps | 11 pins over at FF (up to 329.8 ps); SS and TT pass | run 08 |
+| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS +2.7 ps at SS, +151.5 ps at TT (SRAM paths are estimates) | run 09 |
+| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 09 |
+| hold | 8 ps uncertainty, SS and FF | sign-off: +9.1 ps at SS, -13.5 ps at FF (81 SRAM inputs); run 08 +3.5 and +3.4 ps | run 09 |
+| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` 267.3 to 364.5 ps (over 350), skew 97.1 ps; `axi_clk` skew 24.5 ps; -47.6 to 12.6 ps between them; 3 SRAMs 6.5 to 8.7 ps after their drivers, the other 17 before theirs | run 09 |
+| clock slew | 60 ps at TT (sign-off) | 52.1 ps | run 09 |
+| port skew | 47 ps for `clk` (sign-off) | 30.3 ps at SS | run 09 |
+| data slew | Liberty limit, 320 ps | none over; worst 312.5 ps at FF | run 09 |
 | throughput | at most 2.0 cycles per packet | 2.000 | bench `+test=workload` |
 | key to action | at most 20 cycles | 18 | bench `+test=workload` |
-| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,118 cells at synthesis, 20 macros | run 06 |
-| SLVT share | at most 35% of cells | 6.3% routed (own check) | run 08 |
+| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,118 cells at synthesis, 20 macros | run 09 |
+| SLVT share | at most 35% of cells | 6.1% routed (own check) | run 09 |
 | starting utilization | 48% | 48.3% of 336.96 x 168.48 um | run 01c |
-| static IR drop | at most 3% per rail | 1.40% VDD, 1.76% VSS, fed at the 17 M9 supply pins of each rail | run 08 |
-| DRC and LVS | no class of error beyond a stock block's | both pass | run 08 |
-| sign-off | SIGNOFF PASS at every check | SIGNOFF FAIL: 26 checks pass; electrical (data slew) and record open; slack failed only on its pending setup row, which nothing failed any more and which is now removed | run 08 |
+| static IR drop | at most 3% per rail | 1.44% VDD, 1.76% VSS, fed at the 17 M9 supply pins of each rail | run 09 |
+| DRC and LVS | no class of error beyond a stock block's | both pass | run 09 |
+| sign-off | SIGNOFF PASS at every check | SIGNOFF FAIL: 26 checks pass; slack fails on hold at FF; electrical and record failed only on pending rows that nothing failed any more (the slew row is now removed, and the record is kept for a passing run) | run 09 |
 | coverage | 90% of lines and branches, in CI from RTL freeze | 100% lines, 99.3% branches; mutants 28 of 30 and 20 of 20 | `make bench` |
 
 ## Using it
@@ -76,7 +78,7 @@ review or a failing test, and coverage runs in CI.
 
 Closed: specification and review table, RTL at full size, reference model and testbench (all twelve runs pass),
 constraints for `func` and `shift`, floorplan, power grid, scan chains, placement, clock trees with clock gate and SRAM
-taps, routing and GDS, repair after routing with a full reroute and final SLVT swaps, sign-off of every check but
-electrical (data slew) and record (run 08), hand-off views written from run 08.
-Open: the items in `signoff/pending` (data slew at FF, the record, and one SRAM 0.8 ps late in the own clock check),
-and the hand-off views on a signed-off database.
+taps, routing and GDS, repair after routing with load splits and a full reroute, final SLVT swaps, data slew (run
+09), hand-off views written from run 08.
+Open: the items in `signoff/pending` (hold at FF on SRAM inputs, the own clock check, both from the SRAM clock moves
+of run 09's repair, and the record), and the hand-off views on a signed-off database.
