@@ -87,7 +87,12 @@ if { $splits > 0 } {
   repair_design -slew_margin 20 -cap_margin 20 -verbose
 }
 repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+# Hold is repaired 10 ps past zero. A moved SRAM buffer input has no wire in
+# this session, so the repair does not see the load that its stub adds to the
+# tap net: in run 10 the clock gate on delaynet_1_clk, which took tree[1].hi,
+# came out 4.2 ps later after the reroute and its launch side 4.1 ps earlier,
+# and two scan inputs repaired to +5 ps ended at -2.0 ps at FF.
+repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
 # Cells that the repair left as they were are locked while the new and
 # resized cells are legalized, so that only the nets of those move.

@@ -23,4 +23,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 09,0e47d39,grt,14.8,0,9.1,0,,13803,after repair on global route parasitics; 338 hold buffers added; 52.8% utilization
 09,0e47d39,route,2.7,,-13.5,,0,,repair after routing: 8 SRAM clock buffers moved (7 onto nets that fed other SRAMs); 124 buffers split 24 load columns; 81 hold buffers; 0 slew pins; full reroute 0 violations
 09,0e47d39,final,2.7,0,-13.5,,0,13568,sign-off (SS setup; FF hold at 81 SRAM inputs); data slew passes at every corner; DRC LVS and routing pass; own clock check fails (3 SRAMs late; clk reaches 364.5 ps); SIGNOFF FAIL
-10,7d96439,route,8.0,,-2.0,,0,,repair after routing with one SRAM per tap net on run 09's routed block: 4 SRAM clock buffers moved and 4 left; every SRAM 10.6 ps or more before its drivers after the reroute; 88 hold buffers; 0 slew pins; 0 violations; final stage and sign-off not yet run
+10,7d96439,route,8.0,,-2.0,,0,,repair after routing with one SRAM per tap net on run 09's routed block: 4 SRAM clock buffers moved and 4 left; every SRAM 10.6 ps or more before its drivers after the reroute; 88 hold buffers; 0 slew pins; 0 violations
+10,7d96439,final,8.0,0,-2.0,,0,13569,sign-off (SS setup; FF hold at 2 scan inputs behind a tap net that a move loaded); every other check passes; own clock check fails (clk reaches 369.6 ps; skew 102.2 ps; no SRAM late); SIGNOFF FAIL
