@@ -307,8 +307,13 @@ clocked ``tree[3].lo`` 18.8 ps after its driver: the clock tree hook had found a
 and took it back as further from its aim of 10 ps early, though it was inside the window that the clock check allows.
 The 15 ps allow for the reroute below, which moves every clock wire: run 08 moved SRAMs only when less than 8 ps
 early, and an SRAM that it left 10.0 ps early (``tree[6].lo``) came out of the reroute 0.8 ps late. The stage then
-repairs slew and capacitance with 20% margins, then setup and hold (margins of 3 and 5 ps), without pin swaps, gate
-cloning or buffer removal. After the SRAM moves, the resizer's parasitic source is set to the placement estimate
+repairs slew and capacitance with 20% margins, then setup and hold (margins of 3 and 10 ps), without pin swaps, gate
+cloning or buffer removal. A moved buffer input has no wire in the session, and the extracted network of its new net
+does not include it, so the repair does not see the load that the stub adds to that net. In run 10 the clock gate of
+``tree[1]`` on ``delaynet_1_clk``, which took ``tree[1].hi``'s buffer, kept its arrival in the repair's view and came
+out 4.2 ps later after the reroute, and two scan inputs behind it that the repair had left at +5 ps ended at -2.0 ps
+at FF. The hold margin was 5 ps until then. At 10 ps, run 11 repaired 490 endpoints with 134 buffers and came out
+of the reroute at +2.1 ps. After the SRAM moves, the resizer's parasitic source is set to the placement estimate
 without estimating any net, so that a net the repair changes is timed on estimated wire instead of none while the
 others keep their extracted parasitics (set before the moves, it stopped the repair on EST-0104). Run 08 repaired at
 5% margins with no wire on the changed nets; its reroute left 12 slew pins where the repair had left none, and many

@@ -69,11 +69,10 @@ typical delay in all three models, so the ``.lib`` figures are estimates. ``scan
 functional mode and have no arcs, and neither have ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which the block does
 not use. The models list ``VDD`` and ``VSS`` as inputs without arcs.
 
-The views were written with ``make views-only``, first from the run 04 database and last from run 08's final
-database (routed, repaired after routing, not signed off). ``make views`` itself, with the flow run before it, has not
-been run yet. The figures below are read from the models, the clock-to-output at the 5.76 fF point of the load axis.
-The two clock-to-output rows come from run 08, the other rows from run 04. In the run 04 models the fast
-clock-to-output is below the slow one on every output. Of the run 08 models only the rows below were read.
+The views were written with ``make views-only``, first from the run 04 database and last from run 11's final
+database, which ``signoff`` passes. ``make views`` itself, with the flow run before it, has not been run yet. The
+figures below are read from the run 11 models, the clock-to-output at the 5.76 fF point of the load axis and the
+insertion as the rising minimum and maximum clock tree path of ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -82,23 +81,23 @@ clock-to-output is below the slow one on every output. Of the run 08 models only
      - ss
      - tt
      - ff
-   * - ``clk`` to ``res_valid`` (run 08)
-     - 527.5
-     - 395.2
-     - 323.6
-   * - ``axi_clk`` to ``s_axi_rvalid`` (run 08)
-     - 520.2
-     - 378.4
-     - 296.1
-   * - ``hdr_valid`` setup to ``clk`` (run 04)
-     - 51.1
-     - 36.6
-     - 32.2
-   * - ``hdr_valid`` hold to ``clk`` (run 04)
-     - 201.5
-     - 145.1
-     - 113.6
-   * - ``clk`` insertion, min to max (run 04)
-     - 274 to 512
-     - 208 to 368
-     - 169 to 288
+   * - ``clk`` to ``res_valid``
+     - 523.5
+     - 393.0
+     - 322.0
+   * - ``axi_clk`` to ``s_axi_rvalid``
+     - 554.3
+     - 402.8
+     - 315.2
+   * - ``hdr_valid`` setup to ``clk``
+     - 74.5
+     - 41.7
+     - 23.2
+   * - ``hdr_valid`` hold to ``clk``
+     - 186.5
+     - 142.0
+     - 121.5
+   * - ``clk`` insertion, min to max
+     - 237 to 348
+     - 184 to 273
+     - 155 to 236

@@ -25,3 +25,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 09,0e47d39,final,2.7,0,-13.5,,0,13568,sign-off (SS setup; FF hold at 81 SRAM inputs); data slew passes at every corner; DRC LVS and routing pass; own clock check fails (3 SRAMs late; clk reaches 364.5 ps); SIGNOFF FAIL
 10,7d96439,route,8.0,,-2.0,,0,,repair after routing with one SRAM per tap net on run 09's routed block: 4 SRAM clock buffers moved and 4 left; every SRAM 10.6 ps or more before its drivers after the reroute; 88 hold buffers; 0 slew pins; 0 violations
 10,7d96439,final,8.0,0,-2.0,,0,13569,sign-off (SS setup; FF hold at 2 scan inputs behind a tap net that a move loaded); every other check passes; own clock check fails (clk reaches 369.6 ps; skew 102.2 ps; no SRAM late); SIGNOFF FAIL
+11,56c6f60,route,6.3,,2.1,,0,,repair after routing with hold repaired to +10 ps on run 09's routed block: the 4 SRAM moves of run 10; 134 hold buffers; 0 slew pins; full reroute 0 violations
+11,56c6f60,final,6.3,0,2.1,,0,13608,sign-off (SS setup; FF hold); SIGNOFF PASS after the stale pending rows were removed; own clock check fails (clk reaches 366.6 ps; skew 99.6 ps; no SRAM late)

@@ -8,37 +8,37 @@ action with the packet's handle. It sustains one packet every two cycles at 1.06
 counters are reached over AXI4-Lite. The block is laid out flat in ASAP7 with OpenROAD-flow-scripts and 20 SRAM
 macros.
 
-![routed block, run 09](runs/09_routed_layout.png)
+![routed block, run 11](runs/11_routed_layout.png)
 
-*Routed block (run 09), routes on M4 to M7: header window SRAMs at the west end, tree level pairs alternating north
+*Routed block (run 11), routes on M4 to M7: header window SRAMs at the west end, tree level pairs alternating north
 and south, action SRAMs at the east end, logic in the middle band. The dense vertical band near the west end is the
 header and field-vector bus.*
 
 ## Targets
 
-Figures come from the runs named. The block is **not signed off**. The last `signoff` run (run 09, a clean build
-with the repair after routing) passes setup, data slew, DRC, LVS and routing, and misses hold at FF by 13.5 ps on 81
-SRAM inputs, where the repair's SRAM clock moves had loaded the clock nets of two SRAMs. The own clock check fails on
-the same moves. Run 08 had passed hold (+3.4 ps) and missed data slew at FF. `signoff/pending` lists each miss.
-Figures that involve the SRAMs rest on their typical-only views and are estimates.
+Figures come from the runs named. The `signoff` command passes the block (run 11: SIGNOFF PASS, every mode and
+corner). The block is **not signed off** by the project's own rule, which also needs the own scripts to pass: the
+clock check fails because `clk` reaches its latest register at 366.6 ps, over the 350 ps that the check allows.
+`signoff/pending` lists that miss. Hold at FF passes by 2.1 ps, which leaves little for a chip top whose flat timing
+reads the block a few ps worse. Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS +2.7 ps at SS, +151.5 ps at TT (SRAM paths are estimates) | run 09 |
-| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 09 |
-| hold | 8 ps uncertainty, SS and FF | sign-off: +9.1 ps at SS, -13.5 ps at FF (81 SRAM inputs); run 08 +3.5 and +3.4 ps | run 09 |
-| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` 267.3 to 364.5 ps (over 350), skew 97.1 ps; `axi_clk` skew 24.5 ps; -47.6 to 12.6 ps between them; 3 SRAMs 6.5 to 8.7 ps after their drivers, the other 17 before theirs | run 09 |
-| clock slew | 60 ps at TT (sign-off) | 52.1 ps | run 09 |
-| port skew | 47 ps for `clk` (sign-off) | 30.3 ps at SS | run 09 |
-| data slew | Liberty limit, 320 ps | none over; worst 312.5 ps at FF | run 09 |
+| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS +6.3 ps at SS, +155.3 ps at TT (SRAM paths are estimates) | run 11 |
+| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 11 |
+| hold | 8 ps uncertainty, SS and FF | sign-off: +15.8 ps at SS, +11.0 ps at TT, +2.1 ps at FF | run 11 |
+| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` 267.0 to 366.6 ps (over 350), skew 99.6 ps; `axi_clk` skew 23.9 ps; -47.3 to 9.6 ps between them; every SRAM 11.1 to 47.3 ps before its drivers | run 11 |
+| clock slew | 60 ps at TT (sign-off) | 50.8 ps | run 11 |
+| port skew | 47 ps for `clk` (sign-off) | 36.6 ps at SS | run 11 |
+| data slew | Liberty limit, 320 ps | none over; worst 283.7 ps at FF | run 11 |
 | throughput | at most 2.0 cycles per packet | 2.000 | bench `+test=workload` |
 | key to action | at most 20 cycles | 18 | bench `+test=workload` |
-| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,118 cells at synthesis, 20 macros | run 09 |
-| SLVT share | at most 35% of cells | 6.1% routed (own check) | run 09 |
+| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,118 cells at synthesis, 20 macros | run 11 |
+| SLVT share | at most 35% of cells | 6.1% routed (own check) | run 11 |
 | starting utilization | 48% | 48.3% of 336.96 x 168.48 um | run 01c |
-| static IR drop | at most 3% per rail | 1.44% VDD, 1.76% VSS, fed at the 17 M9 supply pins of each rail | run 09 |
-| DRC and LVS | no class of error beyond a stock block's | both pass | run 09 |
-| sign-off | SIGNOFF PASS at every check | SIGNOFF FAIL: 26 checks pass; slack fails on hold at FF; electrical and record failed only on pending rows that nothing failed any more (the slew row is now removed, and the record is kept for a passing run) | run 09 |
+| static IR drop | at most 3% per rail | 1.40% VDD, 1.76% VSS, fed at the 17 M9 supply pins of each rail | run 11 |
+| DRC and LVS | no class of error beyond a stock block's | both pass | run 11 |
+| sign-off | SIGNOFF PASS at every check | SIGNOFF PASS, 29 checks pass (5 not applicable) | run 11 |
 | coverage | 90% of lines and branches, in CI from RTL freeze | 100% lines, 99.3% branches; mutants 28 of 30 and 20 of 20 | `make bench` |
 
 ## Using it
@@ -78,7 +78,8 @@ review or a failing test, and coverage runs in CI.
 
 Closed: specification and review table, RTL at full size, reference model and testbench (all twelve runs pass),
 constraints for `func` and `shift`, floorplan, power grid, scan chains, placement, clock trees with clock gate and SRAM
-taps, routing and GDS, repair after routing with load splits and a full reroute, final SLVT swaps, data slew (run
-09), hand-off views written from run 08.
-Open: the items in `signoff/pending` (hold at FF on SRAM inputs, the own clock check, both from the SRAM clock moves
-of run 09's repair, and the record), and the hand-off views on a signed-off database.
+taps, routing and GDS, repair after routing with load splits and a full reroute, final SLVT swaps, `signoff` (SIGNOFF
+PASS on run 11, its figures in `runs/signoff.csv`, written by `make signoff SIGNOFF_FLAGS=--record`), hand-off views
+written from run 11's database.
+Open: the item in `signoff/pending`, the own clock check, on which `clk` reaches its latest register at 366.6 ps
+against 350 ps. The fix needs the clock tree stage, so the block goes through the flow again from there.
