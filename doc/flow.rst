@@ -254,8 +254,13 @@ threshold and ties its SE pin to ``scan_en``. Any other flip-flop or latch stops
 Clock trees
 ===========
 
-The tree builder runs on both clocks with SLVT ``BUFx8`` and ``BUFx12`` buffers, clock wires estimated as M5
-(``flow/set_rc.tcl``). The SRAM clock pins are taken off the clock nets before the tree (``flow/cts_macros.tcl``),
+The tree builder runs on both clocks with SLVT ``BUFx8``, ``BUFx12`` and ``BUFx16f`` buffers, clock wires estimated
+as M5 (``flow/set_rc.tcl``). It takes the clock gates as macro sinks and would cluster them in fours over up to 94 um.
+Such a net, once the gate moves below had joined it, carried 16 pins and 192 um of wire behind a ``BUFx8`` on run
+11, and its registers came out the latest of ``clk``, at 366.6 ps. The gates are therefore clustered in twos within
+40 um, and the larger buffer may drive the longer nets. With both, the tree stage's placement estimate put ``clk`` at
+276.3 to 345.4 ps where the earlier settings gave 291.3 to 388.4 ps, and the stage inserted 51 hold buffers instead
+of 815 (run 12, clock tree and global route only). Clustering alone gave 284.2 to 371.6 ps. The SRAM clock pins are taken off the clock nets before the tree (``flow/cts_macros.tcl``),
 because the builder otherwise gives them a macro tree of their own that clocks them apart from their drivers. After
 the tree, ``flow/cts_repair.tcl`` does five things before the constraints are read again and timing is repaired.
 
