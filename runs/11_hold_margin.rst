@@ -112,7 +112,7 @@ Two fixes were tried in sessions of their own, beside the run, and neither is in
   skew (the present script: 388.4 and 97.0 ps), and the two header window SRAMs were 65.6 and 97.2 ps before their
   drivers. The last gate round also took SRAM clock nets as taps, a fault of the trial.
 
-The latency needs the tree itself to change: shorter tap nets for the gates and the SRAM buffers, on a tree whose
-mean is lower than the present 318 ps. That work is open.
+The latency needs the tree itself to change. Run 12 changes the tree builder's settings instead, and takes the
+latest ``clk`` register to 345.4 ps on the tree stage's estimate.
 
 Not run: ``make views`` (the flow and the views in one command); the views were written with ``make views-only``.
