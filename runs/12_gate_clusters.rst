@@ -82,6 +82,13 @@ Global route with both settings:
      - 53 and 338
      - 57 and 90
 
-Both settings are now in ``flow/cts.mk``. Detailed routing, the repair after routing and sign-off have not been run
-on this tree, so the clock check's routed figure and the sign-off figures are still those of run 11 (commit 56c6f60).
-The tree stage ran with 4 threads, where ``make signoff`` uses 8.
+Both settings are now in ``flow/cts.mk``. Detailed routing then ran on the same database with 8 threads and ended
+with 0 violations in 73 minutes (peak 35.9 GB):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+
+The repair after routing, the final stage and sign-off have not been run on this tree, so the clock check's routed
+figure and the sign-off figures are still those of run 11 (commit 56c6f60). The tree stage ran with 4 threads, where
+``make signoff`` uses 8.
