@@ -83,5 +83,6 @@ PASS on run 11, its figures in `runs/signoff.csv`, written by `make signoff SIGN
 written from run 11's database.
 Open: the item in `signoff/pending`, the own clock check, on which `clk` reaches its latest register at 366.6 ps
 against 350 ps. The tree builder's settings changed after run 11 (commit 6d521c6, run 12): the clock gates are
-clustered in twos and `BUFx16f` may drive the tree. Run 12 has reached detailed route only (0 violations), so the figures above are
-run 11's, built at commit 56c6f60, and `make signoff` at the head of the repository has not been run.
+clustered in twos and `BUFx16f` may drive the tree. Run 12 has reached detailed route only (0 violations), so the
+figures above are run 11's, built at commit 56c6f60, and `make signoff` at the head of the repository has not been
+run.
