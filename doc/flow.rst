@@ -312,8 +312,12 @@ clocked ``tree[3].lo`` 18.8 ps after its driver: the clock tree hook had found a
 and took it back as further from its aim of 10 ps early, though it was inside the window that the clock check allows.
 The 15 ps allow for the reroute below, which moves every clock wire: run 08 moved SRAMs only when less than 8 ps
 early, and an SRAM that it left 10.0 ps early (``tree[6].lo``) came out of the reroute 0.8 ps late. The stage then
-repairs slew and capacitance with 20% margins, then setup and hold (margins of 3 and 10 ps), without pin swaps, gate
-cloning or buffer removal. A moved buffer input has no wire in the session, and the extracted network of its new net
+repairs slew to 30% under its limit and capacitance to 20% under it, then setup and hold (margins of 12 and 10 ps),
+without pin swaps, gate cloning or buffer removal. The reroute moves the wires of unchanged nets too. At a 20% slew
+margin (256 ps), run 12 left ``net16555`` (80 loads in a 41 um column) at 253.7 ps, and it came out of the reroute at
+337.0 ps at FF. Over 402 nets that read more than 150 ps before the reroute, no load slew rose by more than that factor
+of 1.33, and 224 ps times 1.33 is 298 ps. Setup was repaired to +3 ps until run 12, whose worst endpoint came out of
+the reroute 11.7 ps lower. A moved buffer input has no wire in the session, and the extracted network of its new net
 does not include it, so the repair does not see the load that the stub adds to that net. In run 10 the clock gate of
 ``tree[1]`` on ``delaynet_1_clk``, which took ``tree[1].hi``'s buffer, kept its arrival in the repair's view and came
 out 4.2 ps later after the reroute, and two scan inputs behind it that the repair had left at +5 ps ended at -2.0 ps

@@ -64,11 +64,15 @@ foreach net [$block getNets] {
 # SRAMs clocked after or just before their earliest driver move their clock
 # buffer's input first (flow/eco_sram_taps.tcl). Then slew and capacitance,
 # then setup and hold at both corners together.
-# The slew and capacitance margins are 20%: the reroute that follows moves
-# every wire, and run 08 came out of it with 12 slew pins from a repair that
-# had left none at a 5% margin; many unchanged nets read 240 to 300 ps before
-# it. A changed net with a long column of loads is split as well
-# (flow/eco_split.tcl), since its estimate is the least sure.
+# The reroute that follows moves every wire, so slew is repaired to 30% under
+# the limit (224 ps of 320) and capacitance to 20% under it. At a 5% margin
+# run 08 came out of the reroute with 12 slew pins. At 20% (256 ps) run 12
+# came out with 22 pins at FF, all on net16555, an unchanged net of 80 loads
+# in a 41 um column, which read 253.7 ps before the reroute and 337.0 ps
+# after it. Of the 402 nets that read over 150 ps before, none rose by more
+# than that factor of 1.33, and 224 ps times 1.33 is 298 ps. A changed net
+# with a long column of loads is split as well (flow/eco_split.tcl), since
+# its estimate is the least sure.
 remove_fillers
 global_route -start_incremental
 utl::info FLW 800 "[eco_taps::retap_late_srams $late] SRAM clock buffers moved to other taps"
@@ -80,13 +84,15 @@ utl::info FLW 800 "[eco_taps::retap_late_srams $late] SRAM clock buffers moved t
 # up before them, repair_design stopped on EST-0104 (inconsistent parasitics
 # state) in the first try of run 09.
 est::set_parasitics_src placement
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 set splits [eco_split_loads [eco_changed_nets $before $net_pins] 24 160.0 16 BUFx4f_ASAP7_75t_L]
 utl::info FLW 802 "$splits buffers added to split columns of loads"
 if { $splits > 0 } {
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  repair_design -slew_margin 30 -cap_margin 20 -verbose
 }
-repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+# Setup is repaired 12 ps past zero. Run 12 repaired its worst endpoint
+# (tree[6].hi address) to +3.1 ps and came out of the reroute at -8.6 ps.
+repair_timing -setup -setup_margin 12 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 # Hold is repaired 10 ps past zero. A moved SRAM buffer input has no wire in
 # this session, so the repair does not see the load that its stub adds to the
 # tap net: in run 10 the clock gate on delaynet_1_clk, which took tree[1].hi,

@@ -29,4 +29,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 11,56c6f60,final,6.3,0,2.1,,0,13608,sign-off (SS setup; FF hold); SIGNOFF PASS after the stale pending rows were removed; own clock check fails (clk reaches 366.6 ps; skew 99.6 ps; no SRAM late)
 12,6d521c6,cts,0.0,0,7.2,,,,clock gates clustered in twos within 40 um and BUFx16f in the tree (4 threads); own clock check on the estimate: clk 276.3 to 345.4 ps, skew 69.1 ps; 51 hold buffers
 12,6d521c6,grt,15.1,0,9.2,0,,,after repair on global route parasitics; 90 hold buffers added; 53% utilization
-12,6d521c6,route,,,,,0,,detailed route 0 violations in 73 min (8 threads); repair after routing and sign-off not run
+12,6d521c6,route,-8.6,,2.8,,0,,detailed route 0 violations in 73 min (8 threads); repair after routing: 7 SRAM clock buffers moved; 33 slew and 92 split buffers; 57 hold buffers; reroute 0 violations; 31 slew pins left
+12,6d521c6,final,2.9,0,2.8,,0,13678,sign-off (SS setup; FF hold); 15 cells to SLVT in the final stage; electrical fails: 22 pins at FF over 320 ps (all on net16555; worst 337.0 ps); every other check passes; own checks pass (clk 264.1 to 341.7 ps; skew 77.6 ps; SRAMs 0.7 to 44.1 ps before their drivers); SIGNOFF FAIL

@@ -82,7 +82,9 @@ taps, routing and GDS, repair after routing with load splits and a full reroute,
 PASS on run 11, its figures in `runs/signoff.csv`, written by `make signoff SIGNOFF_FLAGS=--record`), hand-off views
 written from run 11's database.
 Open: the item in `signoff/pending`, the own clock check, on which `clk` reaches its latest register at 366.6 ps
-against 350 ps. The tree builder's settings changed after run 11 (commit 6d521c6, run 12): the clock gates are
-clustered in twos and `BUFx16f` may drive the tree. Run 12 has reached detailed route only (0 violations), so the
-figures above are run 11's, built at commit 56c6f60, and `make signoff` at the head of the repository has not been
-run.
+against 350 ps in run 11. The tree builder's settings changed after run 11 (commit 6d521c6, run 12): the clock gates
+are clustered in twos and `BUFx16f` may drive the tree. Run 12 took that tree through sign-off. The own checks all
+passed there (`clk` at 264.1 to 341.7 ps), but `signoff` failed on 22 data slew pins at FF, the loads of one net that
+the reroute after the repair took from 253.7 to 337.0 ps. The repair after routing now repairs slew to 30% under the
+limit and setup to +12 ps (run 13, not yet through sign-off), so the figures above are still run 11's, built at commit
+56c6f60.
