@@ -317,7 +317,8 @@ without pin swaps, gate cloning or buffer removal. The reroute moves the wires o
 margin (256 ps), run 12 left ``net16555`` (80 loads in a 41 um column) at 253.7 ps, and it came out of the reroute at
 337.0 ps at FF. Over 402 nets that read more than 150 ps before the reroute, no load slew rose by more than that factor
 of 1.33, and 224 ps times 1.33 is 298 ps. Setup was repaired to +3 ps until run 12, whose worst endpoint came out of
-the reroute 11.7 ps lower. A moved buffer input has no wire in the session, and the extracted network of its new net
+the reroute 11.7 ps lower. With both margins, run 13 came out of the reroute with no slew pin (worst 250.8 ps at FF)
+and setup at +10.3 ps. A moved buffer input has no wire in the session, and the extracted network of its new net
 does not include it, so the repair does not see the load that the stub adds to that net. In run 10 the clock gate of
 ``tree[1]`` on ``delaynet_1_clk``, which took ``tree[1].hi``'s buffer, kept its arrival in the repair's view and came
 out 4.2 ps later after the reroute, and two scan inputs behind it that the repair had left at +5 ps ended at -2.0 ps

@@ -1,6 +1,6 @@
-===================================
+=====================================
 Run 12: clock gates clustered in twos
-===================================
+=====================================
 
 Run 12 tries the tree builder's settings against the clock latency that run 11 left over 350 ps. It ran the clock
 tree stage twice from run 09's placed database, in build folders of their own, with 4 threads each: once with the

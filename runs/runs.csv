@@ -31,3 +31,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 12,6d521c6,grt,15.1,0,9.2,0,,,after repair on global route parasitics; 90 hold buffers added; 53% utilization
 12,6d521c6,route,-8.6,,2.8,,0,,detailed route 0 violations in 73 min (8 threads); repair after routing: 7 SRAM clock buffers moved; 33 slew and 92 split buffers; 57 hold buffers; reroute 0 violations; 31 slew pins left
 12,6d521c6,final,2.9,0,2.8,,0,13678,sign-off (SS setup; FF hold); 15 cells to SLVT in the final stage; electrical fails: 22 pins at FF over 320 ps (all on net16555; worst 337.0 ps); every other check passes; own checks pass (clk 264.1 to 341.7 ps; skew 77.6 ps; SRAMs 0.7 to 44.1 ps before their drivers); SIGNOFF FAIL
+13,b40aa8b,route,10.3,,2.2,,0,,repair after routing on run 12's routed block with slew repaired 30% under the limit and setup to +12 ps: 7 SRAM clock buffers moved; 147 slew and 189 split buffers; 51 setup and 57 hold buffers; reroute 0 violations; 0 slew pins
+13,b40aa8b,final,10.3,0,2.2,,0,13706,sign-off (SS setup; FF hold); no cell swapped to SLVT; data slew worst 250.8 ps at FF; SIGNOFF PASS; own checks pass (clk 264.2 to 343.9 ps; skew 79.7 ps; SRAMs 0.9 to 44.1 ps before their drivers); make signoff passed
