@@ -260,8 +260,9 @@ Such a net, once the gate moves below had joined it, carried 16 pins and 192 um 
 11, and its registers came out the latest of ``clk``, at 366.6 ps. The gates are therefore clustered in twos within
 40 um, and the larger buffer may drive the longer nets. With both, the tree stage's placement estimate put ``clk`` at
 276.3 to 345.4 ps where the earlier settings gave 291.3 to 388.4 ps, and the stage inserted 51 hold buffers instead
-of 815 (run 12, clock tree and global route only). Clustering alone gave 284.2 to 371.6 ps. The SRAM clock pins are taken off the clock nets before the tree (``flow/cts_macros.tcl``),
-because the builder otherwise gives them a macro tree of their own that clocks them apart from their drivers. After
+of 815 (run 12). Clustering alone gave 284.2 to 371.6 ps. Routed, repaired and extracted, run 13 reached its
+``clk`` registers at 264.2 to 343.9 ps. The SRAM clock pins are taken off the clock nets before the tree
+(``flow/cts_macros.tcl``), because the builder otherwise gives them a macro tree of their own that clocks them apart from their drivers. After
 the tree, ``flow/cts_repair.tcl`` does five things before the constraints are read again and timing is repaired.
 
 * Clock gates are moved to better taps. The builder treats a gate as a sink carrying the delay of the tree below it

@@ -69,10 +69,11 @@ typical delay in all three models, so the ``.lib`` figures are estimates. ``scan
 functional mode and have no arcs, and neither have ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which the block does
 not use. The models list ``VDD`` and ``VSS`` as inputs without arcs.
 
-The views were written with ``make views-only``, first from the run 04 database and last from run 11's final
-database, which ``signoff`` passes. ``make views`` itself, with the flow run before it, has not been run yet. The
-figures below are read from the run 11 models, the clock-to-output at the 5.76 fF point of the load axis and the
-insertion as the rising minimum and maximum clock tree path of ``clk``.
+The views were written with ``make views-only``, first from the run 04 database and last from run 13's final
+database, which ``signoff`` and the project's own checks pass. ``make views`` itself, with the flow run before it, has
+not been run yet. The figures below are read from the run 13 models, the clock-to-output at the 5.76 fF point of the
+load axis and the insertion as the rising minimum and maximum clock tree path of ``clk``. The minimum lies below the
+earliest register of the project's clock check (264.2 ps at SS in run 13), which counts registers only.
 
 .. list-table::
    :header-rows: 1
@@ -82,22 +83,22 @@ insertion as the rising minimum and maximum clock tree path of ``clk``.
      - tt
      - ff
    * - ``clk`` to ``res_valid``
-     - 523.5
-     - 393.0
+     - 506.6
+     - 385.7
      - 322.0
    * - ``axi_clk`` to ``s_axi_rvalid``
-     - 554.3
-     - 402.8
-     - 315.2
+     - 496.1
+     - 363.7
+     - 288.1
    * - ``hdr_valid`` setup to ``clk``
-     - 74.5
-     - 41.7
-     - 23.2
+     - 112.7
+     - 61.1
+     - 30.9
    * - ``hdr_valid`` hold to ``clk``
-     - 186.5
-     - 142.0
-     - 121.5
+     - 152.0
+     - 122.2
+     - 109.8
    * - ``clk`` insertion, min to max
-     - 237 to 348
-     - 184 to 273
-     - 155 to 236
+     - 199 to 323
+     - 162 to 259
+     - 143 to 226

@@ -8,37 +8,36 @@ action with the packet's handle. It sustains one packet every two cycles at 1.06
 counters are reached over AXI4-Lite. The block is laid out flat in ASAP7 with OpenROAD-flow-scripts and 20 SRAM
 macros.
 
-![routed block, run 11](runs/11_routed_layout.png)
+![routed block, run 13](runs/13_routed_layout.png)
 
-*Routed block (run 11), routes on M4 to M7: header window SRAMs at the west end, tree level pairs alternating north
+*Routed block (run 13), routes on M4 to M7: header window SRAMs at the west end, tree level pairs alternating north
 and south, action SRAMs at the east end, logic in the middle band. The dense vertical band near the west end is the
 header and field-vector bus.*
 
 ## Targets
 
-Figures come from the runs named. The `signoff` command passes the block (run 11: SIGNOFF PASS, every mode and
-corner). The block is **not signed off** by the project's own rule, which also needs the own scripts to pass: the
-clock check fails because `clk` reaches its latest register at 366.6 ps, over the 350 ps that the check allows.
-`signoff/pending` lists that miss. Hold at FF passes by 2.1 ps, which leaves little for a chip top whose flat timing
-reads the block a few ps worse. Figures that involve the SRAMs rest on their typical-only views and are estimates.
+Figures come from the runs named. The block is signed off in run 13 (commit b40aa8b): `signoff` gives SIGNOFF PASS
+in every mode and corner, and every one of the project's own scripts passes (`make signoff: passed`). Hold at FF passes
+by 2.2 ps, which leaves little for a chip top whose flat timing reads the block a few ps worse. Figures that involve the
+SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS +6.3 ps at SS, +155.3 ps at TT (SRAM paths are estimates) | run 11 |
-| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 11 |
-| hold | 8 ps uncertainty, SS and FF | sign-off: +15.8 ps at SS, +11.0 ps at TT, +2.1 ps at FF | run 11 |
-| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` 267.0 to 366.6 ps (over 350), skew 99.6 ps; `axi_clk` skew 23.9 ps; -47.3 to 9.6 ps between them; every SRAM 11.1 to 47.3 ps before its drivers | run 11 |
-| clock slew | 60 ps at TT (sign-off) | 50.8 ps | run 11 |
-| port skew | 47 ps for `clk` (sign-off) | 36.6 ps at SS | run 11 |
-| data slew | Liberty limit, 320 ps | none over; worst 283.7 ps at FF | run 11 |
+| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS +10.3 ps at SS, +144.0 ps at TT (SRAM paths are estimates) | run 13 |
+| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 13 |
+| hold | 8 ps uncertainty, SS and FF | sign-off: +16.2 ps at SS, +10.8 ps at TT, +2.2 ps at FF | run 13 |
+| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` 264.2 to 343.9 ps, skew 79.7 ps; `axi_clk` 280.9 to 302.9 ps, skew 21.9 ps; -26.0 to 49.8 ps between them at the registers that cross; every SRAM 0.9 to 44.1 ps before its drivers | run 13 |
+| clock slew | 60 ps at TT (sign-off) | 47.6 ps | run 13 |
+| port skew | 47 ps for `clk` (sign-off) | 25.1 ps at SS | run 13 |
+| data slew | Liberty limit, 320 ps | none over; worst 250.8 ps at FF | run 13 |
 | throughput | at most 2.0 cycles per packet | 2.000 | bench `+test=workload` |
 | key to action | at most 20 cycles | 18 | bench `+test=workload` |
-| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,118 cells at synthesis, 20 macros | run 11 |
-| SLVT share | at most 35% of cells | 6.1% routed (own check) | run 11 |
+| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,118 cells at synthesis, 20 macros | run 13 |
+| SLVT share | at most 35% of cells | 5.1% routed (own check) | run 13 |
 | starting utilization | 48% | 48.3% of 336.96 x 168.48 um | run 01c |
-| static IR drop | at most 3% per rail | 1.40% VDD, 1.76% VSS, fed at the 17 M9 supply pins of each rail | run 11 |
-| DRC and LVS | no class of error beyond a stock block's | both pass | run 11 |
-| sign-off | SIGNOFF PASS at every check | SIGNOFF PASS, 29 checks pass (5 not applicable) | run 11 |
+| static IR drop | at most 3% per rail | 1.50% VDD, 1.87% VSS, fed at the 17 M9 supply pins of each rail | run 13 |
+| DRC and LVS | no class of error beyond a stock block's | both pass | run 13 |
+| sign-off | SIGNOFF PASS at every check | SIGNOFF PASS, 28 checks pass (6 not applicable, the record among them, since the run wrote it) | run 13 |
 | coverage | 90% of lines and branches, in CI from RTL freeze | 100% lines, 99.3% branches; mutants 28 of 30 and 20 of 20 | `make bench` |
 
 ## Using it
@@ -78,13 +77,9 @@ review or a failing test, and coverage runs in CI.
 
 Closed: specification and review table, RTL at full size, reference model and testbench (all twelve runs pass),
 constraints for `func` and `shift`, floorplan, power grid, scan chains, placement, clock trees with clock gate and SRAM
-taps, routing and GDS, repair after routing with load splits and a full reroute, final SLVT swaps, `signoff` (SIGNOFF
-PASS on run 11, its figures in `runs/signoff.csv`, written by `make signoff SIGNOFF_FLAGS=--record`), hand-off views
-written from run 11's database.
-Open: the item in `signoff/pending`, the own clock check, on which `clk` reaches its latest register at 366.6 ps
-against 350 ps in run 11. The tree builder's settings changed after run 11 (commit 6d521c6, run 12): the clock gates
-are clustered in twos and `BUFx16f` may drive the tree. Run 12 took that tree through sign-off. The own checks all
-passed there (`clk` at 264.1 to 341.7 ps), but `signoff` failed on 22 data slew pins at FF, the loads of one net that
-the reroute after the repair took from 253.7 to 337.0 ps. The repair after routing now repairs slew to 30% under the
-limit and setup to +12 ps (run 13, not yet through sign-off), so the figures above are still run 11's, built at commit
-56c6f60.
+taps, routing and GDS, repair after routing with load splits and a full reroute, final SLVT swaps, `make signoff` (run
+13: SIGNOFF PASS and every own script passes, its figures in `runs/signoff.csv`, written by
+`make signoff SIGNOFF_FLAGS=--record`), hand-off views written from run 13's database. `signoff/pending` is empty.
+Run 13 started at the repair after routing, since the earlier stages were current from run 12. A `make signoff` from an
+empty build folder at this commit has not been run. Run 12 rebuilt the floorplan, placement and tree stages at 8
+threads and matched its databases byte for byte.
