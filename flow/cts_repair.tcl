@@ -418,6 +418,157 @@ dict for { clock mean } $means {
     $clock $mean $slow_corner $added $latest]
 }
 
+# SCAN CHAIN ORDER ON THE TREE
+# Placement stitched each chain by location, before the tree. A chain link
+# whose capture flop is clocked later than its launch flop loses that skew
+# from a hold slack that is small to begin with (a scan output launches in
+# about 20 ps at the fast corner), and run 13 carried 7,196 hold cells on
+# scan inputs. Each chain keeps its flops and its ports and is ordered again
+# on the tree: the next flop is the nearest one among those left that are
+# clocked within 2 ps of the latest one left, so every link runs from a flop
+# clocked later, or at most 2 ps earlier, than the flop it feeds, and the
+# chain stays within a leaf for as long as that leaf has flops in it.
+proc chain_files_read { path } {
+  set chains {}
+  set file [open $path]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^chain (\d+) (\S+) (\d+)$} $line -> chain domain count] } {
+      dict set chains $chain [list $domain {}]
+    } elseif { [regexp {^  (\S+)$} $line -> name] } {
+      dict set chains $chain [list [lindex [dict get $chains $chain] 0] \
+        [concat [lindex [dict get $chains $chain] 1] [list $name]]]
+    } else {
+      utl::error FLW 820 "unreadable line in $path: $line"
+    }
+  }
+  close $file
+  return $chains
+}
+
+proc order_by_clock { flops start_x start_y window } {
+  set remaining {}
+  foreach inst $flops {
+    set clock_pin [$inst findITerm CLK]
+    lassign [pin_location $clock_pin] x y
+    lappend remaining [list [get_property [get_pins [$clock_pin getName]] arrival_min_rise] $x $y $inst]
+  }
+  set remaining [lsort -real -decreasing -index 0 $remaining]
+  set order {}
+  set x $start_x
+  set y $start_y
+  while { [llength $remaining] } {
+    set latest [lindex $remaining 0 0]
+    set best 0
+    set best_distance inf
+    for { set index 0 } { $index < [llength $remaining] } { incr index } {
+      lassign [lindex $remaining $index] arrival flop_x flop_y
+      if { $arrival < $latest - $window } {
+        break
+      }
+      set distance [expr { abs($flop_x - $x) + abs($flop_y - $y) }]
+      if { $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    lassign [lindex $remaining $best] arrival x y inst
+    lappend order $inst
+    set remaining [lreplace $remaining $best $best]
+  }
+  return $order
+}
+
+# Buffers that the placement repair put on a chain link are left idle by
+# the new order and are removed.
+proc remove_idle_data_buffers { names } {
+  set block [ord::get_db_block]
+  set removed 0
+  set names [lsort -unique $names]
+  while { [llength $names] } {
+    set names [lassign $names name]
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      } elseif { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $loads > 0 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if { $input ne "NULL" } {
+      lappend names [$input getName]
+    }
+  }
+  return $removed
+}
+
+estimate_parasitics -placement
+set chains [chain_files_read $::env(RESULTS_DIR)/3_scan_chains.txt]
+set report [open $::env(RESULTS_DIR)/4_scan_chains.txt w]
+set left_nets {}
+dict for { chain record } $chains {
+  lassign $record domain names
+  set flops [lmap name $names { $block findInst $name }]
+  if { "NULL" in $flops } {
+    utl::error FLW 821 "chain $chain names a flop that the database does not hold"
+  }
+  set in_buffer [$block findInst scan_in_${chain}_port_buffer]
+  set out_buffer [$block findInst scan_out_${chain}_port_buffer]
+  if { $in_buffer eq "NULL" || $out_buffer eq "NULL" } {
+    utl::error FLW 822 "chain $chain has no port buffers"
+  }
+  lassign [pin_location [$in_buffer findITerm Y]] start_x start_y
+  set order [order_by_clock $flops $start_x $start_y 2.0]
+
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    lappend left_nets [[$si getNet] getName]
+    $si disconnect
+  }
+  set out_input [$out_buffer findITerm A]
+  lappend left_nets [[$out_input getNet] getName]
+  $out_input disconnect
+
+  set net [[$in_buffer findITerm Y] getNet]
+  set length 0
+  set last ""
+  set cross_leaf 0
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    if { $last ne "" } {
+      lassign [pin_location [$last findITerm CLK]] last_x last_y
+      lassign [pin_location [$inst findITerm CLK]] x y
+      incr length [expr { abs($x - $last_x) + abs($y - $last_y) }]
+      if { [[$last findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet] } {
+        incr cross_leaf
+      }
+    }
+    set net [[$inst findITerm QN] getNet]
+    set last $inst
+  }
+  $out_input connect $net
+
+  puts $report "chain $chain $domain [llength $order]"
+  foreach inst $order {
+    puts $report "  [$inst getName]"
+  }
+  utl::info FLW 823 [format "chain %2d %-7s %5d flops %8.0f um, %d links between leaves" \
+    $chain $domain [llength $order] [expr { $length / double($dbu) }] $cross_leaf]
+}
+close $report
+utl::info FLW 824 "[remove_idle_data_buffers $left_nets] idle buffers removed from the old chain links"
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean arrival of the built tree.
 source $::env(ACL_FLOW_SDC)

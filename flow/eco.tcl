@@ -98,7 +98,22 @@ repair_timing -setup -setup_margin 12 -skip_pin_swap -skip_gate_cloning -skip_bu
 # tap net: in run 10 the clock gate on delaynet_1_clk, which took tree[1].hi,
 # came out 4.2 ps later after the reroute and its launch side 4.1 ps earlier,
 # and two scan inputs repaired to +5 ps ended at -2.0 ps at FF.
+#
+# SRAM inputs get 8 ps more: their clock pins carry 16 ps of hold
+# uncertainty for this repair only. A moved SRAM buffer loads its tap net
+# through a stub that this session does not see, and the SRAMs below that
+# net come out later after the reroute. In run 13, window.sram_a's move
+# onto delaynet_22_clk (96 um of stub) took 17.6 fF onto that net, and
+# window.sram_b, two buffers below it, came out 7.2 ps later, which took its
+# data inputs from +12.6 ps to +2.2 ps at FF. Over the eleven moves of runs
+# 11 and 13 the tap nets came out 1.3 to 10.6 ps later.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "lib_pin_name == clk"]
+# An uncertainty set on a pin replaces the clock's for setup as well, so
+# the constraints' 28 ps of setup uncertainty is set there again.
+set_clock_uncertainty -hold 16 $sram_clock_pins
+set_clock_uncertainty -setup 28 $sram_clock_pins
 repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+unset_clock_uncertainty -hold -setup $sram_clock_pins
 
 # Cells that the repair left as they were are locked while the new and
 # resized cells are legalized, so that only the nets of those move.
@@ -172,3 +187,4 @@ foreach corner $::env(CORNERS) {
 }
 report_state "repaired"
 eco_taps::report_srams "repaired"
+eco_taps::report_predictions

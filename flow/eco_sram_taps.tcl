@@ -7,11 +7,16 @@
 # between registers. Such a buffer's input moves to another pin of the
 # ungated clk tree, chosen on the extracted arrivals: the SRAM's new clock is
 # its present one, less the arrival at the buffer input, plus the arrival at
-# the new pin and 0.4 ps for each um of new stub wire (run 06 extracted 30 ps
-# over the 80 um stub of tree[3].lo), less 14 ps: in run 07 the three SRAMs
-# moved came out 11 to 16 ps earlier than predicted without it, since a
-# buffer fed over a short stub sees a sharper edge than over the long one it
-# left. The clock check allows 0 to 60 ps before the earliest driver. The
+# the new pin, 0.135 ps for each um of new stub wire and 2.1 ps. The two
+# figures are a fit to the eleven moves of runs 11 and 13, measured at the
+# slow corner on the routed block before the repair and on the final one.
+# Over those moves the tap net came out 1.3 to 10.6 ps later, because the
+# buffer input and its stub load it, the stub cost 0.03 to 0.20 ps a um,
+# and the buffer's own delay changed by -5.9 to +2.5 ps with its input slew.
+# The earlier model (0.4 ps a um less 14 ps for a sharper edge) had errors
+# of -15.4 to +17.1 ps on the same moves, worst on tree[3].hi in run 13,
+# whose 5.7 um stub could not give the 14 ps; the fit leaves -7.5 to
+# +10.8 ps. The clock check allows 0 to 60 ps before the earliest driver. The
 # aim is 20 ps before it, and a pin is taken only if its prediction lies 10
 # to 40 ps before it: every ps that an SRAM is clocked earlier comes off the
 # paths into it, and run 08's worst setup endpoint was the input of an SRAM
@@ -28,8 +33,9 @@
 namespace eval eco_taps {
   variable aim_before 20.0
   variable window {10.0 40.0}
-  variable stub_ps_per_um 0.4
-  variable sharper_edge_ps 14.0
+  variable stub_ps_per_um 0.135
+  variable tap_load_ps 2.1
+  variable predictions {}
   variable radius_um 100.0
   variable move_below 15.0
   variable ps_per_um_cost 0.25
@@ -157,7 +163,8 @@ proc eco_taps::retap_late_srams { names } {
   variable radius_um
   variable move_below
   variable ps_per_um_cost
-  variable sharper_edge_ps
+  variable tap_load_ps
+  variable predictions
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pins [tree_pins]
@@ -195,7 +202,7 @@ proc eco_taps::retap_late_srams { names } {
       if { $distance > $radius_um } {
         continue
       }
-      set predicted [expr { $base + [arrival $pin] + $stub_ps_per_um * $distance - $sharper_edge_ps }]
+      set predicted [expr { $base + [arrival $pin] + $stub_ps_per_um * $distance + $tap_load_ps }]
       set before [expr { $earliest - $predicted }]
       if { $before < [lindex $window 0] || $before > [lindex $window 1] } {
         continue
@@ -215,9 +222,22 @@ proc eco_taps::retap_late_srams { names } {
     set old_net [$input getNet]
     $input connect [$pin getNet]
     incr moved
+    dict set predictions $name [expr { $predicted - $earliest }]
     utl::info FLW 798 [format "%s clocked %+.1f ps from its earliest driver (%.1f ps): buffer input moved from %s to %s beside %s, %.1f um, predicted %+.1f ps" \
       $name [expr { $latency - $earliest }] $earliest [$old_net getName] [[$pin getNet] getName] [$pin getName] \
       $distance [expr { $predicted - $earliest }]]
   }
   return $moved
+}
+
+# Predicted against landed offset of each SRAM that was moved, read after the
+# reroute.
+proc eco_taps::report_predictions {} {
+  variable predictions
+  set offsets [sram_offsets]
+  dict for { name predicted } $predictions {
+    set landed [dict get $offsets $name]
+    utl::info FLW 803 [format "%s moved: predicted %+.1f ps, landed %+.1f ps from its earliest driver, error %+.1f ps" \
+      $name $predicted $landed [expr { $landed - $predicted }]]
+  }
 }

@@ -12,7 +12,11 @@ CHECK_FLOW_NETLIST_place = $(FLOW_RESULTS)/1_synth.v
 CHECK_FLOW_NETLIST_cts = $(FLOW_RESULTS)/1_synth.v
 CHECK_FLOW_NETLIST_final = $(FLOW_RESULTS)/6_final.v
 CHECK_FLOW_NETLIST = $(CHECK_FLOW_NETLIST_$(CHECK_STAGE))
-CHECK_CHAINS = $(FLOW_RESULTS)/3_scan_chains.txt
+# The tree stage orders each chain again on the clock tree.
+CHECK_CHAINS_place = $(FLOW_RESULTS)/3_scan_chains.txt
+CHECK_CHAINS_cts = $(FLOW_RESULTS)/4_scan_chains.txt
+CHECK_CHAINS_final = $(FLOW_RESULTS)/4_scan_chains.txt
+CHECK_CHAINS = $(CHECK_CHAINS_$(CHECK_STAGE))
 CHECK_GDS ?= $(FLOW_RESULTS)/6_final.gds
 CHECK_SDC = flow/mandyas_acl_func.sdc
 PYTHON_EXE ?= python3
