@@ -13,6 +13,8 @@ help:
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/abstract.mk
+include scripts/liberty.mk
 
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/mandyas_acl.toml

@@ -139,7 +139,7 @@ check-withdrawn-macro:
 	  VERILOG_FILES=$(CURDIR)/$(WITHDRAWN_CASE)/acl_withdrawn_macro.v do-yosys-canonicalize,\
 	  "fakeram_256x128. referenced in module" "is not part of the design")
 
-check-flow-tests: check-floorplan-bad check-flow-reports-bad check-withdrawn-macro
+check-flow-tests: check-floorplan-bad check-flow-reports-bad check-withdrawn-macro check-abstract-bad
 
 # PLACED TIMING
 # Setup at the slow corner in both modes, hold at the fast corner in both.
@@ -175,7 +175,9 @@ signoff: final
 # HAND-OFF VIEWS
 # views-only writes the views of the routed database in VIEWS_RESULTS without
 # running the flow. Each OpenROAD run is a session of its own: one per
-# Liberty corner, one per constraint mode and one for the abstract.
+# Liberty corner, one per constraint mode and one for the abstract. The
+# abstract and the timing models are then checked against the routed block
+# (scripts/abstract.mk, scripts/liberty.mk).
 VIEWS_RESULTS ?= $(FLOW_RESULTS)
 VIEWS_OUT ?= build/views
 VIEWS_LOGS ?= build/views_logs
@@ -200,12 +202,17 @@ views-only:
 	  $(VIEWS_OUT)/mandyas_acl.v > $(VIEWS_LOGS)/netlist.log 2>&1 || failed="$$failed netlist"; \
 	for run in $(VIEWS_RUNS); do \
 	  echo "views: $$run, log $(VIEWS_LOGS)/$$run.log"; \
+	  script=flow/write_views.tcl; \
+	  if [ $$run = abstract ]; then script=flow/write_abstract.tcl; fi; \
 	  VIEWS_RUN=$$run VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_OUT=$(VIEWS_OUT) \
-	    $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/write_views.tcl > $(VIEWS_LOGS)/$$run.log 2>&1 \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 4 $$script > $(VIEWS_LOGS)/$$run.log 2>&1 \
 	    || failed="$$failed $$run"; \
 	done; \
 	for file in $(VIEWS_FILES); do \
 	  test -s $(VIEWS_OUT)/$$file || failed="$$failed $$file"; \
+	done; \
+	for check in check-abstract check-liberty check-liberty-bad; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views: failed or missing:$$failed"; exit 1; fi; \
 	echo "views: $(words $(VIEWS_FILES)) views in $(VIEWS_OUT)"

@@ -1,12 +1,19 @@
-# The timing models must not count a driving cell into their arcs, and
-# OpenSTA can't take one off a port once it is set. So set_driving_cell does
-# nothing while the functional constraints are read, and every input gets a
-# fixed transition instead.
+# The timing models must count neither a driving cell nor a load into their
+# arcs, since the top brings its own and the models would then hold them
+# twice. OpenSTA can't take a driving cell off a port once it is set, and a
+# load set on an output stays in the reduced parasitics of its net once the
+# timer has run, even after write_timing_model sets the load aside. So
+# set_driving_cell and set_load do nothing while the functional constraints
+# are read, and every input gets a fixed transition instead.
 rename set_driving_cell functional_set_driving_cell
+rename set_load functional_set_load
 proc set_driving_cell { args } {}
+proc set_load { args } {}
 source flow/mandyas_acl_func.sdc
 rename set_driving_cell {}
+rename set_load {}
 rename functional_set_driving_cell set_driving_cell
+rename functional_set_load set_load
 
 # About what the functional BUFx4 gives the clk port at the typical corner.
 # The models hold for this transition at the pins only.

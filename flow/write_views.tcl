@@ -10,12 +10,6 @@ foreach input {6_final.odb 6_final.spef} {
 file mkdir $out
 read_db $results/6_final.odb
 
-# ABSTRACT
-if { $run eq "abstract" } {
-  write_abstract_lef $out/mandyas_acl.lef
-  exit
-}
-
 # LIBRARIES
 # Each session loads the libraries of one corner only. With several corners
 # loaded, the fast model gets the slow clock-to-output and hides hold at the top.
