@@ -158,3 +158,129 @@ These came from mutant runs and reading the finished RTL, not from the review. N
   window runs past the captured length. The mutant on that flag survives.
 * The 4-cycle hold-off of the core side of the handshake is never seen at the ports within the minimum reset lengths,
   because the AXI side's own hold-off already covers it. It is kept because the specification states it.
+
+Closure and hand-off findings
+=============================
+
+A reading of the records, layout pictures, flow scripts and integration notes at the end of run 13 gave the cases
+below, and run 14 added C5. Rows C1 to C5 concern closure, rows H1 to H4 the hand-off views. Figures name the run
+that measured them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - the final report of run 13 counts 9,994 hold cells, while the logs of the stages that built the block report
+       about 260 hold buffers
+     - serious
+     - The count is right and the logs are not: the repair prints the buffers of its last pass only (``RSZ-0032``),
+       and the tree stage of run 13 ran five passes of 8,526, 294, 303, 416 and 51 buffers. Named by stage from the
+       stage databases, run 13 has 9,608 hold cells from the tree stage, 239 from global route and 147 from the repair
+       after routing (run 12's repair is not in it, since run 13 started again from the router's database). By what
+       they protect, 7,196 sit directly on scan inputs, 549 on flop data inputs, 61 on SRAM inputs, and 2,188 drive
+       logic in front of flop inputs (571 of those also feed a scan input, 356 an SRAM input, 11 a clock gate
+       enable). None is on an output port. They take 1,019 um2 and about 3.6 uW of leakage at TT. Skew between clock leaves is not the main
+       cause: at FF the scan links with a hold cell have a mean skew of +0.7 ps, those without one -0.8 ps. The cause
+       is that a lightly loaded scan output launches in about 20 to 30 ps at FF, which the 8 ps uncertainty, the
+       scan input's hold time and the 10 ps repair margin nearly use up: 79% of the links whose launch flop drives one
+       other load got a hold cell, 11% of those whose flop drives three or more. The chains are now ordered again on
+       the tree, so that each link runs from a flop clocked later, or at most 2 ps earlier, than the one it feeds. On
+       run 13's placed block that took the tree stage from 9,608 to 7,137 hold cells (6,906 to 4,461 on scan inputs)
+       for 13.9 mm more chain wire (24.7 to 38.6 mm). The rest comes from the margin, and stays open: a repair margin
+       for scan inputs apart from functional inputs would remove most of it, and the resizer has one margin for all.
+     - run 14: 7,480 hold cells against 9,994, 4,599 of them on scan inputs against 7,196
+   * - C2
+     - ``tree[3].hi`` was clocked 18 ps later than the repair after routing predicted, in runs 12 and 13, and ended
+       0.9 ps before its earliest driver
+     - serious
+     - Measured on the eleven SRAM moves of runs 11 and 13 at SS, before the repair and on the final block, the tap
+       net came out 1.3 to 10.6 ps later because the buffer input and its stub load it, the stub cost 0.03 to
+       0.20 ps a um, and the buffer's own delay changed by -5.9 to +2.5 ps. The prediction took 0.4 ps a um of stub
+       less 14 ps for a sharper edge, a term taken from moves that left long stubs for short ones. ``tree[3].hi`` moved
+       from a 30 ps edge to a 34 ps one over 5.7 um, so the 14 ps never came and it landed +17.1 ps off. The
+       prediction is now the tap's arrival plus 0.135 ps a um plus 2.1 ps, a fit to those eleven moves, whose errors
+       go from -15.4 to +17.1 ps to -7.5 to +10.8 ps. The fit is judged on the moves it was fitted to. The repair
+       now prints the predicted and landed offset of every SRAM it moved (``FLW-803``).
+     - run 14: its six moves landed -7.5 to +12.5 ps from their prediction. Four SRAMs found no tap in the window and
+       stayed, which led to C5
+   * - C3
+     - the worst hold at FF, +2.2 ps from ``ingress.beat_data[203]`` into ``window.sram_b``, lies on SRAM arcs that
+       are known only at typical, and the repair after routing had left it at +12.6 ps
+     - serious
+     - Compared path by path on run 13, the data path did not change (3.2 ps faster after the reroute), and the SRAM
+       was clocked 7.2 ps later. ``window.sram_a``'s buffer had moved onto ``delaynet_22_clk`` with 96 um of stub,
+       which added 17.6 fF to the net two buffers above ``sram_b``'s clock. The repair session cannot see a moved
+       buffer's stub, so it left the path at +12.6 ps. For the hold repair after routing, the SRAM clock pins now carry
+       16 ps of hold uncertainty in place of 8 ps, so SRAM inputs are repaired to +18 ps and keep +7 ps through a
+       shift as large as the largest seen (10.6 ps). At FF in run 13, 20 of the 1,796 SRAM inputs were under 10 ps
+       (19 of them ``sram_b`` write data), 89 under 20 ps, and the median was 63.7 ps.
+     - run 14: ``sram_b``'s worst input +19.1 ps at FF, and every SRAM input outside C5 +13.0 ps or more
+   * - C4
+     - no ``make signoff`` from an empty build folder had been run at the head; run 13 was assembled from the builds of
+       runs 09, 12 and 13
+     - serious
+     - run 14 is ``make signoff`` at commit 1b726b4 in a new, empty build folder. Its placement equals run 09's in
+       every instance, its synthesized netlist equals run 13's but for source paths, and it reached the routed block
+       with setup +3.5 ps and hold -0.6 ps. It does not sign off, because of C5; the misses are in ``signoff/pending``
+     - run 14
+   * - C5
+     - run 14: ``window.sram_a`` and ``tree[0].lo`` were clocked 4.0 and 8.9 ps before their drivers, found no tap
+       whose prediction lay 10 to 40 ps early, stayed, and came out of the reroute at +31.9 and +23.4 ps, so 64 of
+       their inputs miss hold at FF by up to 13.1 ps and the clock check fails
+     - serious
+     - Both buffers hang on ``clknet_leaf_15_clk`` 132 and 93 um west of its driver, a stub that the tree stage took
+       because no nearer tap was early enough. The reroute laid that branch with more resistance: at SS the arrival at
+       ``sram_a``'s buffer went from 244.5 to 272.3 ps and its slew from 85.9 to 154.6 ps. Still open. The fix is to
+       keep long wire off the input side of an SRAM clock buffer: the tree stage should place the buffer at its tap
+       and let the ``BUFx12`` drive the wire to the SRAM, and the repair after routing should move an SRAM whose
+       buffer input hangs on a long stub whatever its present clock. A scripted hold repair on the routed block,
+       without the full reroute, should take the last misses
+     - ``signoff/pending``; the next run from the tree stage
+   * - H1
+     - the LEF gave the exact shapes of every layer, so a top router saw every free track of M1 to M7 over the block;
+       read on run 13's LEF, its merged obstructions blocked 362 of the top's M7 tracks and covered 744 pin shapes
+     - serious
+     - ``flow/write_abstract.tcl`` writes the abstract: M1 to M6 obstructed over the whole block, cut back around each
+       pin by its layer's spacing; M7 obstructed except an opening of wire width plus twice the spacing (96 nm) on
+       every top track, south edge to north edge; M8 straps as obstructions; the supply pins as the M9 straps. The
+       writer stops if any M7 shape of the block lies in an opening. ``scripts/check_abstract.tcl`` reads the written
+       LEF and fails on a blocked top track, an open area of M1 to M7, or a pin off its side, layer or span in the pin
+       order; its bad inputs are in ``tests/cases/abstract/``
+     - ``make check-abstract`` on the views of run 14, ``make check-abstract-bad`` in CI
+   * - H2
+     - the timing models had not been compared with the flat routed block; a top timed against them could read the
+       block differently
+     - serious
+     - ``scripts/compare_liberty.tcl`` times the flat block and its model at each corner under the same constraints,
+       transition and load, and fails on a difference over 2 ps (the model comes from the same timer and parasitics,
+       so only table interpolation and the slew at the pin should differ, about 1 ps each). On run 13's models at TT
+       it found four causes. The output load of the constraints stayed in the reduced parasitics while the model was
+       written, so every clock-to-output held 5 fF twice (3.8 to 14.7 ps late); the views constraints now set no load.
+       The ``res_valid`` and ``res_status`` registers and output buffers sit about 110 um west of their pins, so the
+       model, which puts the top's load at the buffer, misses 30 ps of wire and reads 4.3 to 5.9 ps early; this breaks
+       the plan's rule that every port is registered next to its pin, needs a placement constraint and a new
+       placement, and stays open. The models have no minimum clock-to-output, since the writer gives maximum arcs only,
+       and the flat minimum is 6.2 to 21.7 ps earlier, so the top must take hold at the outputs from the netlist and
+       SPEF or from the notes; it stays open. The model's minimum ``clk`` insertion is the earliest clock pin with a
+       check, an SRAM, where the clock check counts registers only; the notes explain it. Input setup and hold agree
+       within 0.1 ps at every corner.
+     - ``make check-liberty`` on the views of run 14 (fails on the two open causes, listed in ``signoff/pending``)
+   * - H3
+     - the integration notes asked for an origin on a 0.192 um pitch, which aligns the top's M7 tracks only
+     - minor
+     - the legal origin steps are derived in the integration notes from the rows, the site and every routing layer's
+       pitch: 8.64 um in x and in y. The block may be placed in R0 only
+     - integration notes, Placement
+   * - H4
+     - the README picture was dominated by power straps and routes, so the floorplan did not read at its size
+     - minor
+     - ``scripts/floorplan_picture.py`` renders ``doc/floorplan.png`` from the final DEF with each macro named by its
+       unit, the standard cells as a density map, the pin sides marked, and no power grid or routes; the routed
+       picture stays in ``runs/``
+     - run 14's picture

@@ -249,7 +249,14 @@ threshold and ties its SE pin to ``scan_en``. Any other flip-flop or latch stops
   the south edge where its scan pins are.
 * The chains invert, since SDFH has QN only. Each scan port gets a ``BUFx4`` next to its pin, because
   ``buffer_ports`` runs before the chains connect them.
-* The chain order is written to ``3_scan_chains.txt`` beside the databases, one flop a line, for the shift simulation.
+* The chain order is written to ``3_scan_chains.txt`` beside the databases, one flop a line.
+* After the clock tree, ``flow/cts_repair.tcl`` orders each chain again, keeping its flops and ports: from the scan-in
+  buffer on, the next flop is the nearest of those left that are clocked within 2 ps of the latest left. Every link then
+  runs from a flop clocked later, or at most 2 ps earlier, than the one it feeds. Ordered by location, the chains of
+  run 13 needed 6,906 hold cells on scan inputs at the tree stage; ordered on the tree, 4,461 (run 14), for 38.6 mm of
+  chain against 24.7 mm. The rest come from the margin: a lightly loaded scan output launches in about 20 to 30 ps at
+  FF, against 8 ps of uncertainty, the scan input's hold time and the repair's 10 ps. The new order is written to
+  ``4_scan_chains.txt``, which the shift simulation reads from the tree stage on.
 
 Clock trees
 ===========
@@ -297,10 +304,13 @@ SPEF for each corner in turn. It then reads each SRAM's clock against the earlie
 inputs (``flow/eco_sram_taps.tcl``). When nothing misses and no SRAM is clocked less than 15 ps before that register,
 the router's database file is kept as it is. Otherwise the clock buffer of each such SRAM, all found before the first
 move, moves its input to another pin of the ungated ``clk`` tree. The SRAM's new clock is predicted from the extracted
-arrivals: its present clock, less the arrival at the buffer input, plus the arrival at the new pin and 0.4 ps for each
-um of new stub wire (run 06 extracted 30 ps on the 80 um stub of ``tree[3].lo``), less 14 ps, since in run 07 the
-three SRAMs moved came out 11 to 16 ps earlier than that model without the correction: a buffer fed over a short stub
-sees a sharper edge than over the long one it left. A pin is taken only if the prediction lies 10 to 40 ps before the
+arrivals: its present clock, less the arrival at the buffer input, plus the arrival at the new pin, 0.135 ps for each
+um of new stub wire and 2.1 ps. The two figures are a fit to the eleven moves of runs 11 and 13. On those moves the
+tap net came out 1.3 to 10.6 ps later, loaded by the buffer input and its stub, the stub cost 0.03 to 0.20 ps a um,
+and the buffer's delay changed by -5.9 to +2.5 ps with its input slew. Until run 13 the model took 0.4 ps a um less
+14 ps for the sharper edge that a buffer gets over a short stub after a long one, and it missed ``tree[3].hi`` by
+17.1 ps in run 13, whose 5.7 um stub gave no such edge. The repair prints the predicted and landed offset of every
+SRAM it moved. A pin is taken only if the prediction lies 10 to 40 ps before the
 driver, aiming at 20 ps, with nearer pins preferred by 0.25 ps a um. A pin on a net that already feeds an SRAM clock
 buffer is never taken, so each net takes at most one. In run 09, seven of eight moves joined such nets (one of them a
 net that an earlier move had joined), the eleven SRAMs already on them came out 0.7 to 25.3 ps later after the
@@ -314,7 +324,11 @@ and took it back as further from its aim of 10 ps early, though it was inside th
 The 15 ps allow for the reroute below, which moves every clock wire: run 08 moved SRAMs only when less than 8 ps
 early, and an SRAM that it left 10.0 ps early (``tree[6].lo``) came out of the reroute 0.8 ps late. The stage then
 repairs slew to 30% under its limit and capacitance to 20% under it, then setup and hold (margins of 12 and 10 ps),
-without pin swaps, gate cloning or buffer removal. The reroute moves the wires of unchanged nets too. At a 20% slew
+without pin swaps, gate cloning or buffer removal. For the hold repair the SRAM clock pins carry 16 ps of hold
+uncertainty in place of 8 ps (and the 28 ps of setup uncertainty again, since a pin's uncertainty replaces the
+clock's), so SRAM inputs are repaired to +18 ps. In run 13 ``window.sram_a``'s move added 96 um of stub to the net two
+buffers above ``window.sram_b``'s clock, which the session cannot see, and ``sram_b`` came out 7.2 ps later, taking
+its write data from +12.6 ps to +2.2 ps at FF. The reroute moves the wires of unchanged nets too. At a 20% slew
 margin (256 ps), run 12 left ``net16555`` (80 loads in a 41 um column) at 253.7 ps, and it came out of the reroute at
 337.0 ps at FF. Over 402 nets that read more than 150 ps before the reroute, no load slew rose by more than that factor
 of 1.33, and 224 ps times 1.33 is 298 ps. Setup was repaired to +3 ps until run 12, whose worst endpoint came out of
@@ -480,7 +494,7 @@ one. Scratch files go to ``build/checks``.
      - what fails it
      - bad input
    * - ``make check-scan-shift``, ``check_scan_shift.sh``
-     - a chain whose bits do not leave ``scan_out`` after exactly its length in ``3_scan_chains.txt``, with one
+     - a chain whose bits do not leave ``scan_out`` after exactly its length in the chain file, with one
        inversion per flop, or a chain file that does not name the netlist's scan flops
      - ``tests/cases/scan_shift``: chain 3 skips a flop, chain 7 has an inverter, ``scan_out[12]`` is tied low
    * - ``make check-slvt-share``, ``check_slvt_share.tcl``

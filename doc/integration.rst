@@ -9,12 +9,37 @@ Placement
 =========
 
 * Header ingress pins are on the west edge, results on the east edge, and AXI4-Lite, clocks, resets and scan on the
-  south edge. The pin order is in ``flow/pin_order.cfg``.
+  south edge, all on the layers and spans of ``flow/pin_order.cfg`` (M4 and M6 on the west and east edges, M5 on the
+  south edge).
+* The outline is 336.96 x 168.48 um and the block's origin is its lower left corner.
 * The block leaves every third M7 track empty (track index 0 modulo 3 of the platform's M7 pattern, counted from the
-  block's origin) for the top's routes between pipelines. A copy must be placed with its origin on a 0.192 um pitch in x
-  and y, so that these tracks line up with the top's.
-* Signals use M1 to M7. M8 and M9 carry power only. The supply pins are on M9.
-* The die outline is given in the flow notes and is fixed.
+  block's origin, so at x = 0.016 + 0.192k um) for the top's routes between pipelines. The abstract leaves those tracks
+  open from the south edge to the north edge and obstructs everything else on M1 to M7.
+* Signals use M1 to M7. M8 and M9 carry power only. The supply pins are the M9 straps, and the M8 straps are
+  obstructions in the abstract.
+
+The origin must lie on every grid that the block was built on, taken from the same platform tracks as the top's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - grids
+     - step
+   * - x
+     - placement site 0.054 um, M1 and M3 0.036 um, M5 0.048 um, the top's M7 tracks 0.192 um, M9 0.080 um
+     - 8.64 um
+   * - y
+     - rows 0.270 um (M2 repeats with the rows), M4 0.048 um, M6 0.064 um, M8 0.080 um
+     - 8.64 um
+
+Both steps are the least common multiple of their grids (1.728 um in x would do without the M9 straps). 8.64 um is 32
+rows, an even number, so the rails alternate as in the block. The width is 39 steps, so copies abutted in x stay on the
+grid.
+
+The block may be placed in R0 only. Mirrored in x (MY), the west and east edges swap, and the open M7 tracks land
+32 nm off the top's M7 tracks. Mirrored in y (MX), the AXI4-Lite and scan pins move to the north edge and the M4
+pins leave the M4 tracks (a pin at 0.012 + 0.048k um comes to 0.036 + 0.048k um).
 
 Clocks and resets
 =================
@@ -32,27 +57,33 @@ Test
 * Full scan with 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``axi_clk``. Shift at 100 MHz with ``scan_en`` and
   ``test_mode`` high. Scan flops have no set or reset of their own, and ``test_mode`` routes ``rst_n`` straight to the
   core logic and ports, so capture controls the resets.
-* The chains invert (ASAP7 scan flops have only an inverted output). The chain lengths and inversions are in the scan
-  report of each build.
+* The chains invert (ASAP7 scan flops have only an inverted output). Chains 0 to 14 hold 972 or 973 flops, chain 15
+  holds 209 (run 14). Each chain is ordered on the clock tree, and its order is written to ``4_scan_chains.txt`` in
+  the build's results.
 
 Power
 =====
 
-* For the top's IR budget, the block's own static drop is reported in ``runs/``. The specification's 3% per rail is
-  shared between the block and the top, since their drops add.
+* The block's own static drop is 1.70% on VDD and 1.84% on VSS with ideal supplies at its M9 pins (run 14, final
+  stage report), so the top may add up to 1.3% on VDD and 1.16% on VSS to stay within the specification's 3% per rail,
+  since the drops add.
+* Power in functional mode is 111.8 mW at TT with the bench's sustained workload (run 14). The SRAMs took 97.9 mW, an
+  estimate from the specification's figures in run 13. Power in shift mode has not been measured.
 
 Hand-off views
 ==============
 
 ``make views`` runs the flow to the end if it is not current and writes the views of the routed block into
 ``build/views``. ``make views-only`` writes the same views from a routed database that is already there, named by
-``VIEWS_RESULTS``, into ``VIEWS_OUT``.
+``VIEWS_RESULTS``, into ``VIEWS_OUT``, and then runs ``check-abstract``, ``check-liberty`` and ``check-liberty-bad``.
 
 * ``mandyas_acl.gds`` and ``mandyas_acl.spef`` are copies of the final GDS and the final extracted parasitics.
 * ``mandyas_acl.v`` is the routed netlist without taps, fill and decap.
-* ``mandyas_acl.lef`` is the abstract with the exact shapes of every layer, so the M7 tracks that the block leaves
-  free stay open to the top. The option that obstructs each used layer over the whole block would close them, so it
-  is not used.
+* ``mandyas_acl.lef`` is the abstract written by ``flow/write_abstract.tcl``. M1 to M6 are obstructed over the whole
+  block, cut back around each pin by its layer's spacing. M7 is obstructed except a 96 nm opening on each of the top's
+  tracks, from the south edge to the north edge. The M8 straps are obstructions and the supply pins are the M9 straps.
+  ``make check-abstract`` reads it back and fails on a blocked top track, an open area of M1 to M7, or a pin off its
+  side, layer or span.
 * ``mandyas_acl_ss.lib``, ``mandyas_acl_tt.lib`` and ``mandyas_acl_ff.lib`` are timing models of the block in
   functional mode at the slow, typical and fast corner.
 * ``mandyas_acl_func.sdc`` and ``mandyas_acl_shift.sdc`` are the block's constraints in each mode, written from the
@@ -61,44 +92,65 @@ Hand-off views
 
 Each Liberty corner is written in an OpenROAD session of its own, with only that corner's libraries loaded. With several
 corners loaded, the fast model would take the slow clock-to-output and hide hold at the top. The models are written from
-the functional constraints without their driving cells, since a driving cell adds its delay to every arc, and every
-input is given a fixed 30 ps transition instead. The models carry no derate, so the top applies its own.
+the functional constraints without their driving cells and output loads, since the top brings its own and the models
+would otherwise count them twice, and every input is given a fixed 30 ps transition. The models carry no derate, so
+the top applies its own.
+
+``make check-liberty`` times the flat routed block and its model under the same constraints, transition and load and
+holds them to 2 ps. On run 14's views the input setup and hold agree within 0.1 ps at every corner, and so do the
+maximum clock-to-output of ``hdr_ready`` and the AXI4-Lite outputs and the ``axi_clk`` insertion. Three differences
+stay, and the top must allow for them:
+
+* ``res_valid`` and ``res_status`` come out 4.2 to 6.5 ps later on the block than in the model. Their registers and
+  output buffers sit about 110 um west of their pins, and the model puts the top's load at the buffer, without the
+  wire. This breaks the plan's rule that every port is registered next to its pin and is open.
+* The models have no minimum clock-to-output, because the writer gives maximum arcs only. The block's minimum is 6.4
+  to 20.3 ps earlier than the model's single arc, so hold at the top's side of the outputs must be timed on the
+  routed netlist and SPEF, or with the minimum figures below.
+* The model's minimum ``clk`` insertion is the earliest clock pin with a check, which is an SRAM
+  (``tree[6].hi``); the earliest register is 14 to 28 ps later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 14, routed block, ps
+     - ss
+     - tt
+     - ff
+   * - ``res_*`` clock to output, max (``res_valid``)
+     - 528.7
+     - 400.4
+     - 332.4
+   * - ``res_*`` clock to output, min
+     - 378.3
+     - 294.8
+     - 249.4
+   * - ``hdr_ready`` clock to output, max and min
+     - 491.7, 468.4
+     - 375.8, 357.8
+     - 312.9, 296.3
+   * - ``s_axi_*`` clock to output, max and min
+     - 471.4, 396.5
+     - 347.3, 296.7
+     - 277.5, 239.4
+   * - ``hdr_*`` setup and hold slack
+     - 94.6, 76.7
+     - 200.9, 61.2
+     - 258.7, 49.3
+   * - ``clk`` register insertion, min to max
+     - 227.1 to 322.8
+     - 179.8 to 258.3
+     - 155.7 to 225.7
+   * - ``axi_clk`` register insertion, min to max
+     - 271.5 to 306.3
+     - 205.2 to 232.2
+     - 167.7 to 190.6
 
 The SRAMs have typical-only views, which are used at every corner. An arc that passes through an SRAM takes the SRAM's
 typical delay in all three models, so the ``.lib`` figures are estimates. ``scan_en`` and ``test_mode`` are held low in
 functional mode and have no arcs, and neither have ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which the block does
 not use. The models list ``VDD`` and ``VSS`` as inputs without arcs.
 
-The views were written with ``make views-only``, first from the run 04 database and last from run 13's final
-database, which ``signoff`` and the project's own checks pass. ``make views`` itself, with the flow run before it, has
-not been run yet. The figures below are read from the run 13 models, the clock-to-output at the 5.76 fF point of the
-load axis and the insertion as the rising minimum and maximum clock tree path of ``clk``. The minimum lies below the
-earliest register of the project's clock check (264.2 ps at SS in run 13), which counts registers only.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure, rise, ps
-     - ss
-     - tt
-     - ff
-   * - ``clk`` to ``res_valid``
-     - 506.6
-     - 385.7
-     - 322.0
-   * - ``axi_clk`` to ``s_axi_rvalid``
-     - 496.1
-     - 363.7
-     - 288.1
-   * - ``hdr_valid`` setup to ``clk``
-     - 112.7
-     - 61.1
-     - 30.9
-   * - ``hdr_valid`` hold to ``clk``
-     - 152.0
-     - 122.2
-     - 109.8
-   * - ``clk`` insertion, min to max
-     - 199 to 323
-     - 162 to 259
-     - 143 to 226
+The views and figures above were written with ``make views-only`` from run 14's final database (commit 1b726b4, with
+the view scripts of the following commit), which does not sign off (see the README). ``make views`` itself, with the
+flow run before it, has not been run.

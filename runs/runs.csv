@@ -33,3 +33,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 12,6d521c6,final,2.9,0,2.8,,0,13678,sign-off (SS setup; FF hold); 15 cells to SLVT in the final stage; electrical fails: 22 pins at FF over 320 ps (all on net16555; worst 337.0 ps); every other check passes; own checks pass (clk 264.1 to 341.7 ps; skew 77.6 ps; SRAMs 0.7 to 44.1 ps before their drivers); SIGNOFF FAIL
 13,b40aa8b,route,10.3,,2.2,,0,,repair after routing on run 12's routed block with slew repaired 30% under the limit and setup to +12 ps: 7 SRAM clock buffers moved; 147 slew and 189 split buffers; 51 setup and 57 hold buffers; reroute 0 violations; 0 slew pins
 13,b40aa8b,final,10.3,0,2.2,,0,13706,sign-off (SS setup; FF hold); no cell swapped to SLVT; data slew worst 250.8 ps at FF; SIGNOFF PASS; own checks pass (clk 264.2 to 343.9 ps; skew 79.7 ps; SRAMs 0.9 to 44.1 ps before their drivers); make signoff passed
+14,1b726b4,place,,,,,,,empty build folder; a first start at 0fa2f7b stopped after placement gave every instance the master; location and orientation of run 09's placement
+14,1b726b4,cts,,,,,,,chains ordered on the clock tree: 7137 hold cells at the tree stage (run 13: 9608); chains 38.6 mm (24.7 mm)
+14,1b726b4,route,3.5,,-0.6,,0,,detailed route 0 violations in 71.0 min (8 threads; peak 36.3 GB); 153 hold cells at global route; routed block before the repair: 40 slew pins
+14,1b726b4,eco,-24.7,,-13.1,,0,,repair after routing: 6 SRAM buffers moved (landed -7.5 to +12.5 ps from prediction); 4 left; sram_a and tree[0].lo came out 36 and 32 ps later through a rerouted 132 um clock branch; 190 hold cells; reroute 0 violations in 73.8 min
+14,1b726b4,final,5.1,,-13.1,,0,13459,sign-off (SS setup; FF hold): 14 cells to SLVT; hold fails on 64 SRAM inputs; port skew 55.6 ps on clk; SIGNOFF FAIL; check_clocks fails (sram_a +30.4 ps; tree[0].lo +22.3 ps after their drivers); other own checks pass; 7480 hold cells

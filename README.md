@@ -8,36 +8,36 @@ action with the packet's handle. It sustains one packet every two cycles at 1.06
 counters are reached over AXI4-Lite. The block is laid out flat in ASAP7 with OpenROAD-flow-scripts and 20 SRAM
 macros.
 
-![routed block, run 13](runs/13_routed_layout.png)
+![floorplan, run 14](doc/floorplan.png)
 
-*Routed block (run 13), routes on M4 to M7: header window SRAMs at the west end, tree level pairs alternating north
-and south, action SRAMs at the east end, logic in the middle band. The dense vertical band near the west end is the
-header and field-vector bus.*
+*Floorplan of the routed block of run 14, drawn by `scripts/floorplan_picture.py` from the final DEF: SRAMs by unit,
+standard-cell density in grey, pin groups on the edges. The routed picture is `runs/14_routed_layout.png`.*
 
 ## Targets
 
-Figures come from the runs named. The block is signed off in run 13 (commit b40aa8b): `signoff` gives SIGNOFF PASS
-in every mode and corner, and every one of the project's own scripts passes (`make signoff: passed`). Hold at FF passes
-by 2.2 ps, which leaves little for a chip top whose flat timing reads the block a few ps worse. Figures that involve the
-SRAMs rest on their typical-only views and are estimates.
+Figures come from run 14 (commit 1b726b4), a `make signoff` from an empty build folder, unless another source is named.
+Run 14 is **not signed off**: `signoff` fails hold at FF on 64 inputs of two SRAMs and the port skew of `clk`, and the
+project's clock check fails on the same two SRAMs. Each miss is listed in `signoff/pending` and traced in
+`runs/14_clean_build.rst`. Run 13 (commit b40aa8b, an earlier flow assembled from the builds of runs 09, 12 and 13)
+gave SIGNOFF PASS. Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS +10.3 ps at SS, +144.0 ps at TT (SRAM paths are estimates) | run 13 |
-| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 13 |
-| hold | 8 ps uncertainty, SS and FF | sign-off: +16.2 ps at SS, +10.8 ps at TT, +2.2 ps at FF | run 13 |
-| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` 264.2 to 343.9 ps, skew 79.7 ps; `axi_clk` 280.9 to 302.9 ps, skew 21.9 ps; -26.0 to 49.8 ps between them at the registers that cross; every SRAM 0.9 to 44.1 ps before its drivers | run 13 |
-| clock slew | 60 ps at TT (sign-off) | 47.6 ps | run 13 |
-| port skew | 47 ps for `clk` (sign-off) | 25.1 ps at SS | run 13 |
-| data slew | Liberty limit, 320 ps | none over; worst 250.8 ps at FF | run 13 |
+| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS +5.1 ps at SS (SRAM paths are estimates) | run 14 |
+| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 14 |
+| hold | 8 ps uncertainty, SS and FF | **fails at FF: -13.1 ps on 64 inputs of `window.sram_a` and `tree[0].lo`**; every other endpoint passes | run 14 |
+| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` 263.1 to 343.7 ps, skew 80.7 ps; `axi_clk` 280.8 to 302.9 ps, skew 22.1 ps; **`sram_a` 30.4 ps and `tree[0].lo` 22.3 ps after their drivers** | run 14 |
+| port skew | 47 ps for `clk` (sign-off) | **55.6 ps at SS** (one register of 730) | run 14 |
+| data slew, clock slew | Liberty limit 320 ps; 60 ps clock (sign-off) | both pass | run 14 |
 | throughput | at most 2.0 cycles per packet | 2.000 | bench `+test=workload` |
 | key to action | at most 20 cycles | 18 | bench `+test=workload` |
-| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,118 cells at synthesis, 20 macros | run 13 |
-| SLVT share | at most 35% of cells | 5.1% routed (own check) | run 13 |
+| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,118 cells at synthesis, 20 macros | run 14 |
+| outline | 336.96 x 168.48 um, fixed at RTL freeze | 56,771 um2 | run 14 |
+| SLVT share | at most 35% of cells | 5.3% routed (own check) | run 14 |
 | starting utilization | 48% | 48.3% of 336.96 x 168.48 um | run 01c |
-| static IR drop | at most 3% per rail | 1.50% VDD, 1.87% VSS, fed at the 17 M9 supply pins of each rail | run 13 |
-| DRC and LVS | no class of error beyond a stock block's | both pass | run 13 |
-| sign-off | SIGNOFF PASS at every check | SIGNOFF PASS, 28 checks pass (6 not applicable, the record among them, since the run wrote it) | run 13 |
+| static IR drop | at most 3% per rail | 1.70% VDD, 1.84% VSS (final stage report; sign-off passes) | run 14 |
+| DRC and LVS | no class of error beyond a stock block's | both pass | run 14 |
+| sign-off | SIGNOFF PASS at every check | SIGNOFF FAIL: 25 checks pass, slack and clocks fail | run 14 |
 | coverage | 90% of lines and branches, in CI from RTL freeze | 100% lines, 99.3% branches; mutants 28 of 30 and 20 of 20 | `make bench` |
 
 ## Using it
@@ -76,10 +76,16 @@ RTL freeze: the RTL in `rtl/` is frozen as of commit 207aa50, its last change. T
 review or a failing test, and coverage runs in CI.
 
 Closed: specification and review table, RTL at full size, reference model and testbench (all twelve runs pass),
-constraints for `func` and `shift`, floorplan, power grid, scan chains, placement, clock trees with clock gate and SRAM
-taps, routing and GDS, repair after routing with load splits and a full reroute, final SLVT swaps, `make signoff` (run
-13: SIGNOFF PASS and every own script passes, its figures in `runs/signoff.csv`, written by
-`make signoff SIGNOFF_FLAGS=--record`), hand-off views written from run 13's database. `signoff/pending` is empty.
-Run 13 started at the repair after routing, since the earlier stages were current from run 12. A `make signoff` from an
-empty build folder at this commit has not been run. Run 12 rebuilt the floorplan, placement and tree stages at 8
-threads and matched its databases byte for byte.
+constraints for `func` and `shift`, floorplan, power grid, scan chains (ordered again on the clock tree), placement,
+clock trees with clock gate and SRAM taps, routing and GDS, repair after routing, final SLVT swaps. Run 14 rebuilt
+everything from an empty build folder; its placement equals run 09's in every instance.
+
+Open, each in `signoff/pending` and the design review (C5, H2): hold at FF and the clock check on two SRAMs whose clock
+buffers hang on a 132 um branch that the reroute after the repair made slower; port skew on `clk` at one register;
+the timing models' result outputs (registers about 110 um from their pins) and their missing minimum
+clock-to-output arcs. The block is not signed off at this commit, and release 1.0 has not been made.
+
+Hand-off views (`make views`, or `make views-only` on a routed database): GDS, routed netlist, SPEF, the abstract LEF
+(M1 to M7 obstructed except the top's M7 tracks, checked by `make check-abstract`), Liberty models at SS, TT and FF
+(compared with the flat block by `make check-liberty`), the SDC of each mode and the pin order. The integration notes
+are in `doc/integration.rst`.
