@@ -27,7 +27,8 @@ A first start of this build at commit 0fa2f7b (the same flow before the three ch
 once the tree-stage change was decided. Its synthesized netlist equals run 13's except for the source paths in the
 ``src`` attributes, and its placed database gives every instance the same master, location and orientation as run 09's
 placement, which runs 12 and 13 were built on. Run 14's tree stage gives the same chain file, byte for byte, as a trial
-of the new tree stage at 4 threads on run 13's placed block.
+of the new tree stage at 4 threads on run 13's placed block. At commit a97f754, whose flow inputs are those of
+1b726b4, ``make final`` in run 14's build reports every stage current by the hashes of its inputs.
 
 Hold cells
 ==========
