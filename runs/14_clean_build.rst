@@ -260,6 +260,58 @@ clock branch of 132 um that the reroute made 28 ps slower. The views were writte
 ``make views-only``; the abstract passes its check, and the models fail their comparison on the causes of design
 review H2.
 
+Views
+=====
+
+``make views-only`` at commit 6ed95ea wrote the views of run 14's final database (not signed off, so not a release):
+
+.. code-block:: text
+
+   check_abstract: PASS mandyas_acl 336.960 x 168.480 um, M1 to M7 obstructed except 1756 top M7 track openings and the cut-backs of 748 pin shapes, 748 pins of pin_order.cfg on side, layer and span
+   check-liberty: ss failed, compare_liberty: ss: 8 differences outside 2.0 ps
+   check-liberty-bad: failed as it should
+   views: failed or missing: check-liberty
+
+The differences are those of design review H2 (7 at TT and FF, 8 at SS). The files, with the first 16 hex digits of
+their SHA-256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes
+     - SHA-256
+   * - ``mandyas_acl.gds``
+     - 145,253,852
+     - ``e8316a9564ca8f2b``
+   * - ``mandyas_acl.lef``
+     - 218,743
+     - ``db680d591cde5cb4``
+   * - ``mandyas_acl.spef``
+     - 180,836,544
+     - ``6ce3b4f710d7c864``
+   * - ``mandyas_acl.v``
+     - 11,790,754
+     - ``c5b01d146ac3a1eb``
+   * - ``mandyas_acl_ss.lib``
+     - 481,178
+     - ``3ef7c0bea2e7c055``
+   * - ``mandyas_acl_tt.lib``
+     - 480,782
+     - ``87186ef94e8dae97``
+   * - ``mandyas_acl_ff.lib``
+     - 480,884
+     - ``7c541aae70183503``
+   * - ``mandyas_acl_func.sdc``
+     - 350,126
+     - ``f81b4cf350e08c50``
+   * - ``mandyas_acl_shift.sdc``
+     - 345,053
+     - ``12011b66ac3b431d``
+   * - ``mandyas_acl_pin_order.cfg``
+     - 1,740
+     - ``ebdead1369482067``
+
 Next
 ====
 
