@@ -235,7 +235,8 @@ that measured them.
        their inputs miss hold at FF by up to 13.1 ps and the clock check fails
      - serious
      - Both buffers hang on ``clknet_leaf_15_clk`` 132 and 93 um west of its driver, a stub that the tree stage took
-       because no nearer tap was early enough. The reroute laid that branch with more resistance: at SS the arrival at
+       because no nearer tap was early enough. At run 14's tree stage eight SRAM buffers hang 70 to 153 um (Manhattan)
+       from the driver of their input net, the action banks the farthest. The reroute laid that branch with more resistance: at SS the arrival at
        ``sram_a``'s buffer went from 244.5 to 272.3 ps and its slew from 85.9 to 154.6 ps. Still open. The fix is to
        keep long wire off the input side of an SRAM clock buffer: the tree stage should place the buffer at its tap
        and let the ``BUFx12`` drive the wire to the SRAM, and the repair after routing should move an SRAM whose
