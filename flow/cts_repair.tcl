@@ -144,6 +144,67 @@ proc median_register_latency { clock } {
   return [lindex $times [expr { [llength $times] / 2 }]]
 }
 
+# CLOCK SLEW
+# A leaf net whose registers are spread wide gives its far registers a slow
+# clock edge through the wire alone. In run 05 a BUFx12 with 15 registers of
+# one key store drove 18 ps of slew into 62 ps at its far end, over the
+# clock slew limit. Such a net is split: the farther half of its loads gets
+# a buffer of its own at their centre. The split comes before the clock
+# gates are balanced, because the new buffer delays its registers by about
+# 35 ps: split after the balance in run 14, it clocked half of the
+# key_builder.store[1] registers 55.6 ps after the mean of the port
+# registers at the slow corner, past the port skew limit of 47 ps.
+estimate_parasitics -placement
+set slew_aim 55.0
+set slow_nets {}
+foreach pin [all_registers -clock_pins] {
+  if { [get_property $pin slew_max_rise] > $slew_aim } {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set slow_nets [$net getName] $net
+  }
+}
+set split 0
+dict for { name net } $slow_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] < 4 } {
+    continue
+  }
+  lassign [pin_location $driver] driver_x driver_y
+  set ranked {}
+  foreach load $loads {
+    lassign [pin_location $load] x y
+    lappend ranked [list [expr { hypot($x - $driver_x, $y - $driver_y) }] $load $x $y]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr { [llength $ranked] / 2 - 1 }]]
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins {}
+  foreach entry $far {
+    lassign $entry distance load x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+    lappend pins [get_pins [$load getName]]
+  }
+  set center [list [expr { $sum_x / [llength $far] / $dbu }] [expr { $sum_y / [llength $far] / $dbu }]]
+  incr split
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -location $center \
+    -buffer_name clock_split_buffer_$split -net_name clock_split_net_$split
+}
+estimate_parasitics -placement
+set worst 0.0
+foreach pin [all_registers -clock_pins] {
+  set worst [expr { max($worst, [get_property $pin slew_max_rise]) }]
+}
+utl::info FLW 782 [format "%d clock nets split for slew, worst register clock slew now %.1f ps" $split $worst]
+
 # CLOCK GATES ON THE TREE
 # The tree builder sees a clock gate as a sink with the delay of the tree
 # below it, and balances small gated branches coarsely: a gate of 26
@@ -219,23 +280,52 @@ foreach name [lsort -unique $left_nets] {
 # tap drives that pin through up to 100 um of wire, which the tap estimate
 # below does not model (errors of 60 ps in a trial). The tap search starts
 # at 60 um and widens only when no nearer tap is early enough.
+#
+# An SRAM tap is a net, placed at its driver, and a net feeds one SRAM
+# buffer at most. In run 14 the taps were load pins, so SRAM buffers were
+# tapped at the inputs of other SRAM buffers: clknet_leaf_15_clk carried
+# five of them, window.sram_a's 132 um from the driver, and the reroute
+# after the repair slowed that branch by 28 ps (slew 86 to 155 ps), which
+# clocked sram_a 31.9 ps and tree[0].lo 23.4 ps after their earliest
+# drivers and failed hold at the fast corner on 64 of their inputs.
 set sram_buffers {}
 set sram_nets {}
 set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 
 proc sram_taps { sram_nets } {
   set taps {}
-  foreach tap [tree_taps clk] {
-    if { [[lindex $tap 0] getName] ni $sram_nets } {
-      lappend taps $tap
+  foreach net [ungated_tree_nets clk] {
+    if { [$net getName] in $sram_nets } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lassign [pin_location $iterm] x y
+        lappend taps [list $net $x $y [rise_arrival [$iterm getName]] [$net getName]]
+      }
     }
   }
   return $taps
 }
 
+proc feeds_sram_buffer { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match *_clock_buffer [[$iterm getInst] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc sram_tap { taps x y wanted } {
-  foreach radius {60.0 100.0 150.0} {
-    set tap [choose_tap $taps $x $y $wanted $radius before]
+  set free {}
+  foreach tap $taps {
+    if { ![feeds_sram_buffer [lindex $tap 0]] } {
+      lappend free $tap
+    }
+  }
+  foreach radius {60.0 100.0 150.0 200.0} {
+    set tap [choose_tap $free $x $y $wanted $radius before]
     if { $tap ne "" && [lindex $tap end] <= $wanted } {
       break
     }
@@ -270,7 +360,7 @@ foreach iterm $::acl_macro_clock_pins {
   lassign [pin_location $iterm] x y
   set tap [sram_tap $clk_taps $x $y [expr { $earliest - 10.0 - 25.0 }]]
   if { $tap eq "" } {
-    utl::error FLW 776 "no tap of the clk tree within 150 um of $name"
+    utl::error FLW 776 "no free tap of the clk tree within 200 um of $name"
   }
   set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_clock_buffer]
   $buffer setLocation [expr { $x - [$sram_buffer_master getWidth] - $dbu }] $y
@@ -301,7 +391,7 @@ foreach round {2 3 4 5} {
     set buffer_input [[$block findInst ${name}_clock_buffer] findITerm A]
     if { [dict exists $last_moves $name] } {
       lassign [dict get $last_moves $name] old_net old_error
-      if { abs($error) >= abs($old_error) } {
+      if { abs($error) >= abs($old_error) && ![feeds_sram_buffer $old_net] } {
         $buffer_input connect $old_net
         utl::info FLW 783 [format "SRAM round %d: %s move taken back, %+.1f ps against %+.1f ps before it" \
           $round $name $error $old_error]
@@ -330,63 +420,6 @@ foreach { name record } $sram_buffers {
 foreach clock {clk axi_clk} {
   utl::info FLW 779 [format "%s: median register latency %.1f ps" $clock [median_register_latency $clock]]
 }
-
-# CLOCK SLEW
-# A leaf net whose registers are spread wide gives its far registers a slow
-# clock edge through the wire alone. In run 05 a BUFx12 with 15 registers of
-# one key store drove 18 ps of slew into 62 ps at its far end, over the
-# clock slew limit. Such a net is split: the farther half of its loads gets
-# a buffer of its own at their centre.
-estimate_parasitics -placement
-set slew_aim 55.0
-set slow_nets {}
-foreach pin [all_registers -clock_pins] {
-  if { [get_property $pin slew_max_rise] > $slew_aim } {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    dict set slow_nets [$net getName] $net
-  }
-}
-set split 0
-dict for { name net } $slow_nets {
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if { $driver eq "" || [llength $loads] < 4 } {
-    continue
-  }
-  lassign [pin_location $driver] driver_x driver_y
-  set ranked {}
-  foreach load $loads {
-    lassign [pin_location $load] x y
-    lappend ranked [list [expr { hypot($x - $driver_x, $y - $driver_y) }] $load $x $y]
-  }
-  set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr { [llength $ranked] / 2 - 1 }]]
-  set sum_x 0.0
-  set sum_y 0.0
-  set pins {}
-  foreach entry $far {
-    lassign $entry distance load x y
-    set sum_x [expr { $sum_x + $x }]
-    set sum_y [expr { $sum_y + $y }]
-    lappend pins [get_pins [$load getName]]
-  }
-  set center [list [expr { $sum_x / [llength $far] / $dbu }] [expr { $sum_y / [llength $far] / $dbu }]]
-  incr split
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -location $center \
-    -buffer_name clock_split_buffer_$split -net_name clock_split_net_$split
-}
-estimate_parasitics -placement
-set worst 0.0
-foreach pin [all_registers -clock_pins] {
-  set worst [expr { max($worst, [get_property $pin slew_max_rise]) }]
-}
-utl::info FLW 782 [format "%d clock nets split for slew, worst register clock slew now %.1f ps" $split $worst]
 
 # CLOCK BALANCE
 # clk and axi_clk are timed together, so the smaller tree gets delay at its
