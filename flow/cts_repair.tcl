@@ -149,11 +149,13 @@ proc median_register_latency { clock } {
 # clock edge through the wire alone. In run 05 a BUFx12 with 15 registers of
 # one key store drove 18 ps of slew into 62 ps at its far end, over the
 # clock slew limit. Such a net is split: the farther half of its loads gets
-# a buffer of its own at their centre. The split comes before the clock
-# gates are balanced, because the new buffer delays its registers by about
-# 35 ps: split after the balance in run 14, it clocked half of the
-# key_builder.store[1] registers 55.6 ps after the mean of the port
-# registers at the slow corner, past the port skew limit of 47 ps.
+# a copy of the driver at their centre, fed from the driver's own inputs, so
+# both halves keep the depth of tree that the builder balanced. Run 14 gave
+# the far half a BUFx8 below the driver instead, which clocked half of the
+# key_builder.store[1] registers 36.6 ps later than the rest and 55.6 ps
+# after the mean of the port registers at the slow corner, past the port
+# skew limit of 47 ps. The split comes before the clock gates are balanced,
+# so that the gates are moved on the registers' final clocks.
 estimate_parasitics -placement
 set slew_aim 55.0
 set slow_nets {}
@@ -186,17 +188,31 @@ dict for { name net } $slow_nets {
   set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr { [llength $ranked] / 2 - 1 }]]
   set sum_x 0.0
   set sum_y 0.0
-  set pins {}
   foreach entry $far {
     lassign $entry distance load x y
     set sum_x [expr { $sum_x + $x }]
     set sum_y [expr { $sum_y + $y }]
-    lappend pins [get_pins [$load getName]]
   }
-  set center [list [expr { $sum_x / [llength $far] / $dbu }] [expr { $sum_y / [llength $far] / $dbu }]]
   incr split
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -location $center \
-    -buffer_name clock_split_buffer_$split -net_name clock_split_net_$split
+  set original [$driver getInst]
+  set copy [odb::dbInst_create $block [$original getMaster] clock_split_buffer_$split]
+  $copy setLocation [expr { int($sum_x / [llength $far]) }] [expr { int($sum_y / [llength $far]) }]
+  $copy setPlacementStatus PLACED
+  foreach iterm [$original getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set split_net [odb::dbNet_create $block clock_split_net_$split]
+  $split_net setSigType CLOCK
+  [$copy findITerm [[$driver getMTerm] getName]] connect $split_net
+  foreach entry $far {
+    set load [lindex $entry 1]
+    $load disconnect
+    $load connect $split_net
+  }
+  utl::info FLW 784 [format "%s: %d of %d loads moved to a copy of %s (%s)" \
+    $name [llength $far] [llength $loads] [$original getName] [[$original getMaster] getName]]
 }
 estimate_parasitics -placement
 set worst 0.0
