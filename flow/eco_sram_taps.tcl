@@ -22,7 +22,11 @@
 # paths into it, and run 08's worst setup endpoint was the input of an SRAM
 # that it had moved to 16.5 ps early (tree[5].lo). Of the pins taken,
 # the nearest pin is preferred by 0.25 ps a um, since a long stub loads its
-# net and its estimate is the least sure. An SRAM is moved when it is clocked
+# net and its estimate is the least sure. A pin is a tap net's driver output,
+# and the stub is measured from it, as at the tree stage: a load pin at the
+# far end of a long net hides the wire ahead of it, and in run 14 the SRAM
+# buffers tapped so on clknet_leaf_15_clk came out 28 ps later after the
+# reroute. An SRAM is moved when it is clocked
 # less than 15 ps before its earliest driver, because the reroute that follows
 # moves every clock wire and with it the arrivals: in run 08 the SRAMs left
 # in place came out up to 10.8 ps later than before it (tree[6].lo, from
@@ -50,8 +54,8 @@ proc eco_taps::centre { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# Load pins of the ungated clk tree: the port net and every buffer output
-# below it, without the SRAMs' own buffer output nets.
+# Driver pins of the ungated clk tree: every buffer output below the port,
+# without the SRAMs' own buffer output nets.
 proc eco_taps::tree_pins {} {
   set block [ord::get_db_block]
   set root [[$block findBTerm [get_name [get_property [get_clocks clk] sources]]] getNet]
@@ -68,8 +72,10 @@ proc eco_taps::tree_pins {} {
       if { ![regexp {^BUFx} [[$inst getMaster] getName]] } {
         continue
       }
-      lappend pins $load
       set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" && ![string match *_clock [$output getName]] } {
+        lappend pins [$inst findITerm Y]
+      }
       if { $output ne "NULL" && ![dict exists $seen [$output getName]]
            && ![string match *_clock [$output getName]] } {
         dict set seen [$output getName] 1
