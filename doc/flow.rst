@@ -272,6 +272,13 @@ of 815 (run 12). Clustering alone gave 284.2 to 371.6 ps. Routed, repaired and e
 (``flow/cts_macros.tcl``), because the builder otherwise gives them a macro tree of their own that clocks them apart from their drivers. After
 the tree, ``flow/cts_repair.tcl`` does five things before the constraints are read again and timing is repaired.
 
+* A register clock net with a load over 55 ps of slew at the slow corner is split, the farther half of its loads
+  getting a copy of the net's driver at their centre, fed from the driver's own inputs. In run 05 one key store leaf
+  net reached 61.6 ps at TT at its far end against the 60 ps limit, with 18.5 ps at its driver. Until run 14 the far
+  half got a ``BUFx8`` below the driver, after the clock gates had been balanced, which clocked half of the
+  ``key_builder.store[1]`` registers 36.6 ps later than the rest and 55.6 ps after the mean of the port registers at
+  SS, past the port skew limit of 47 ps. The copy keeps the depth of tree that the builder balanced, and the split
+  now comes first, so the gates are moved on the registers' final clocks.
 * Clock gates are moved to better taps. The builder treats a gate as a sink carrying the delay of the tree below it
   and balances small gated branches coarsely. In run 04 a gate of 26 registers was tapped at a leaf and its registers
   were clocked 180 ps after the median. A gate whose registers miss the median of their clock by more than 12 ps is
@@ -279,16 +286,16 @@ the tree, ``flow/cts_repair.tcl`` does five things before the constraints are re
 * Each SRAM clock pin gets a ``BUFx12`` of its own beside the pin, fed from an ungated tree net. The tap is chosen so
   that the SRAM is clocked up to 10 ps before the earliest ``clk`` register that drives its inputs. Never after it,
   so that every SRAM input keeps the hold margin of a path between registers, and not much before it, because the
-  address path is the tight cycle. The search starts within 60 um and widens to 100 and 150 um only when no nearer
-  tap is early enough. Four more rounds read the timing again, move the buffer of any SRAM still more than 10 ps late
+  address path is the tight cycle. A tap is a net, placed at its driver's output, and a net feeds one SRAM buffer
+  at most. The search starts within 60 um of the driver and widens to 100, 150 and 200 um only when no nearer tap
+  is early enough. Until run 14 a tap was any load pin of such a net, so SRAM buffers were tapped at the inputs of
+  other SRAM buffers. In run 14 ``clknet_leaf_15_clk`` carried five of them, ``window.sram_a``'s 132 um from the
+  driver, and the reroute after the repair slowed that branch by 28 ps. Four more rounds read the timing again, move the buffer of any SRAM still more than 10 ps late
   or 20 ps early, and take back a move that left it further off. In run 04 the SRAMs were hung straight on leaf nets,
   which slowed those nets' registers by up to 80 ps and took their clock slew past the limit. In run 05 a ``BUFx4``
   took 55 ps and gave 77 ps of slew into the 25 fF of an SRAM pin and its wire, and the action table's north bank
   found no early tap within 60 um (40.6 ps late after routing).
 * Buffers that a move left without loads are removed.
-* A register clock net with a load over 55 ps of slew at the slow corner is split, the farther half of its loads
-  getting a ``BUFx8`` at their centre. In run 05 one key store leaf net reached 61.6 ps at TT at its far end against
-  the 60 ps limit, with 18.5 ps at its driver.
 * ``axi_clk`` gets delay buffers at its root until the mean latencies of the two clocks agree within a buffer delay,
   since the two are timed together.
 
@@ -303,9 +310,10 @@ capacitance 10% inside their limits. Run 05 lost 9 ps of setup from global route
 SPEF for each corner in turn. It then reads each SRAM's clock against the earliest ``clk`` register that drives its
 inputs (``flow/eco_sram_taps.tcl``). When nothing misses and no SRAM is clocked less than 15 ps before that register,
 the router's database file is kept as it is. Otherwise the clock buffer of each such SRAM, all found before the first
-move, moves its input to another pin of the ungated ``clk`` tree. The SRAM's new clock is predicted from the extracted
-arrivals: its present clock, less the arrival at the buffer input, plus the arrival at the new pin, 0.135 ps for each
-um of new stub wire and 2.1 ps. The two figures are a fit to the eleven moves of runs 11 and 13. On those moves the
+move, moves its input to another net of the ungated ``clk`` tree. The SRAM's new clock is predicted from the extracted
+arrivals: its present clock, less the arrival at the buffer input, plus the arrival at the new net's driver output,
+0.135 ps for each um of new stub wire from that driver and 2.1 ps. Until run 14 the new pin was any load pin of the
+net, and a pin at the far end of a long net hid the wire ahead of it. The two figures are a fit to the eleven moves of runs 11 and 13. On those moves the
 tap net came out 1.3 to 10.6 ps later, loaded by the buffer input and its stub, the stub cost 0.03 to 0.20 ps a um,
 and the buffer's delay changed by -5.9 to +2.5 ps with its input slew. Until run 13 the model took 0.4 ps a um less
 14 ps for the sharper edge that a buffer gets over a short stub after a long one, and it missed ``tree[3].hi`` by
