@@ -211,8 +211,16 @@ views-only:
 	for file in $(VIEWS_FILES); do \
 	  test -s $(VIEWS_OUT)/$$file || failed="$$failed $$file"; \
 	done; \
-	for check in check-abstract check-liberty check-liberty-bad; do \
+	for check in check-abstract check-liberty check-liberty-bad shift-power; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views: failed or missing:$$failed"; exit 1; fi; \
 	echo "views: $(words $(VIEWS_FILES)) views in $(VIEWS_OUT)"
+
+# Power in shift mode, for the integration notes: vectorless, at TT.
+.PHONY: shift-power
+shift-power:
+	@mkdir -p $(VIEWS_LOGS)
+	@OPENROAD=$(OPENROAD) scripts/shift_power.tcl $(VIEWS_RESULTS) > $(VIEWS_LOGS)/shift_power.log 2>&1 \
+	  || { tail -3 $(VIEWS_LOGS)/shift_power.log; exit 1; }
+	@grep '^shift_power:' $(VIEWS_LOGS)/shift_power.log
