@@ -308,7 +308,7 @@ capacitance 10% inside their limits. Run 05 lost 9 ps of setup from global route
 
 ``make eco`` (``flow/eco.tcl``) then reads the router's database, extracts it with the platform's rules and reads that
 SPEF for each corner in turn. It then reads each SRAM's clock against the earliest ``clk`` register that drives its
-inputs (``flow/eco_sram_taps.tcl``). When nothing misses and no SRAM is clocked less than 15 ps before that register,
+inputs (``flow/eco_sram_taps.tcl``). When nothing misses and every SRAM is clocked 15 to 50 ps before that register,
 the router's database file is kept as it is. Otherwise the clock buffer of each such SRAM, all found before the first
 move, moves its input to another net of the ungated ``clk`` tree. The SRAM's new clock is predicted from the extracted
 arrivals: its present clock, less the arrival at the buffer input, plus the arrival at the new net's driver output,
@@ -330,7 +330,9 @@ and its worst setup endpoint was the input of ``tree[5].lo``, which it had moved
 clocked ``tree[3].lo`` 18.8 ps after its driver: the clock tree hook had found a tap 44 ps early on estimated wires
 and took it back as further from its aim of 10 ps early, though it was inside the window that the clock check allows.
 The 15 ps allow for the reroute below, which moves every clock wire: run 08 moved SRAMs only when less than 8 ps
-early, and an SRAM that it left 10.0 ps early (``tree[6].lo``) came out of the reroute 0.8 ps late. The stage then
+early, and an SRAM that it left 10.0 ps early (``tree[6].lo``) came out of the reroute 0.8 ps late. The 50 ps keep
+10 ps inside the clock check, since with one SRAM to a tap net the tree stage of run 15 left ``tree[0].lo`` 58.2 ps
+early on the placement estimate. The stage then
 repairs slew to 30% under its limit and capacitance to 20% under it, then setup and hold (margins of 12 and 10 ps),
 without pin swaps, gate cloning or buffer removal. For the hold repair the SRAM clock pins carry 16 ps of hold
 uncertainty in place of 8 ps (and the 28 ps of setup uncertainty again, since a pin's uncertainty replaces the

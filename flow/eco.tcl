@@ -61,8 +61,8 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# SRAMs clocked after or just before their earliest driver move their clock
-# buffer's input first (flow/eco_sram_taps.tcl). Then slew and capacitance,
+# SRAMs clocked after, just before or far before their earliest driver move
+# their clock buffer's input first (flow/eco_sram_taps.tcl). Then slew and capacitance,
 # then setup and hold at both corners together.
 # The reroute that follows moves every wire, so slew is repaired to 30% under
 # the limit (224 ps of 320) and capacitance to 20% under it. At a 5% margin

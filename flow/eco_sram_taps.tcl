@@ -30,8 +30,11 @@
 # less than 15 ps before its earliest driver, because the reroute that follows
 # moves every clock wire and with it the arrivals: in run 08 the SRAMs left
 # in place came out up to 10.8 ps later than before it (tree[6].lo, from
-# 10.0 ps early to 0.8 ps late), past the 8 ps that was allowed then. Every wire is
-# routed again after the repair, so a new stub costs no extra step. The
+# 10.0 ps early to 0.8 ps late), past the 8 ps that was allowed then. An
+# SRAM clocked more than 50 ps before its earliest driver moves too, since
+# the clock check allows 60 ps: with one SRAM to a tap net, run 15's tree
+# stage left tree[0].lo 58.2 ps early on the placement estimate. Every wire
+# is routed again after the repair, so a new stub costs no extra step. The
 # arrivals are the flow's, with its 5% OCV derates; the clock check reads
 # them without, which scales both sides of each figure alike.
 namespace eval eco_taps {
@@ -42,6 +45,7 @@ namespace eval eco_taps {
   variable predictions {}
   variable radius_um 100.0
   variable move_below 15.0
+  variable move_above 50.0
   variable ps_per_um_cost 0.25
 }
 
@@ -121,9 +125,10 @@ proc eco_taps::sram_offsets {} {
 
 proc eco_taps::late_srams {} {
   variable move_below
+  variable move_above
   set late {}
   dict for { name offset } [sram_offsets] {
-    if { -$offset < $move_below } {
+    if { -$offset < $move_below || -$offset > $move_above } {
       lappend late $name
     }
   }
