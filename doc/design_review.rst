@@ -163,7 +163,7 @@ Closure and hand-off findings
 =============================
 
 A reading of the records, layout pictures, flow scripts and integration notes at the end of run 13 gave the cases
-below, and run 14 added C5. Rows C1 to C5 concern closure, rows H1 to H4 the hand-off views. Figures name the run
+below, and run 14 added C5 and C6. Rows C1 to C6 concern closure, rows H1 to H4 the hand-off views. Figures name the run
 that measured them.
 
 .. list-table::
@@ -234,15 +234,25 @@ that measured them.
        whose prediction lay 10 to 40 ps early, stayed, and came out of the reroute at +31.9 and +23.4 ps, so 64 of
        their inputs miss hold at FF by up to 13.1 ps and the clock check fails
      - serious
-     - Both buffers hang on ``clknet_leaf_15_clk`` 132 and 93 um west of its driver, a stub that the tree stage took
-       because no nearer tap was early enough. At run 14's tree stage eight SRAM buffers hang 70 to 153 um (Manhattan)
-       from the driver of their input net, the action banks the farthest. The reroute laid that branch with more resistance: at SS the arrival at
-       ``sram_a``'s buffer went from 244.5 to 272.3 ps and its slew from 85.9 to 154.6 ps. Still open. The fix is to
-       keep long wire off the input side of an SRAM clock buffer: the tree stage should place the buffer at its tap
-       and let the ``BUFx12`` drive the wire to the SRAM, and the repair after routing should move an SRAM whose
-       buffer input hangs on a long stub whatever its present clock. A scripted hold repair on the routed block,
-       without the full reroute, should take the last misses
-     - ``signoff/pending``; the next run from the tree stage
+     - Both buffers hung on ``clknet_leaf_15_clk``, 132 and 93 um west of its driver, with three more SRAM buffers:
+       the tree stage took any load pin of a tree net as a tap, so SRAM buffers were tapped at the inputs of other
+       SRAM buffers, each adding its stub to the far end of a branch that was already long. The reroute laid that
+       branch with more resistance: at SS the arrival at ``sram_a``'s buffer went from 244.5 to 272.3 ps and its
+       slew from 85.9 to 154.6 ps. Fixed at the tree stage: a tap is now a net, placed at its driver, and a net feeds
+       one SRAM buffer at most. The repair after routing measures its stub from the tap net's driver too, and moves
+       an SRAM clocked more than 50 ps before its earliest driver as well as one less than 15 ps before it, since
+       with one SRAM to a net the tree stage can leave an SRAM near the clock check's 60 ps
+     - run 15: after the reroute every SRAM is clocked 11.7 to 47.9 ps before its earliest driver (flow figures at
+       SS); the four moves landed -6.0 to +11.3 ps from their prediction
+   * - C6
+     - run 14: port skew of ``clk`` at SS is 55.6 ps against 47.05 ps, at ``key_builder.store[1].value[11]``
+     - serious
+     - The tree stage split the one register clock net over 55 ps of slew by putting a ``BUFx8`` below its driver for
+       the farther half of its loads, after the clock gates had been balanced. That clocked half of the
+       ``key_builder.store[1]`` registers 36.6 ps later than the rest. The far half now gets a copy of the net's
+       driver, fed from the driver's own inputs, so both halves keep the depth of tree that the builder balanced, and
+       the split comes before the clock gates are moved
+     - run 15
    * - H1
      - the LEF gave the exact shapes of every layer, so a top router saw every free track of M1 to M7 over the block;
        read on run 13's LEF, its merged obstructions blocked 362 of the top's M7 tracks and covered 744 pin shapes

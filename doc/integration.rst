@@ -58,17 +58,19 @@ Test
   ``test_mode`` high. Scan flops have no set or reset of their own, and ``test_mode`` routes ``rst_n`` straight to the
   core logic and ports, so capture controls the resets.
 * The chains invert (ASAP7 scan flops have only an inverted output). Chains 0 to 14 hold 972 or 973 flops, chain 15
-  holds 209 (run 14). Each chain is ordered on the clock tree, and its order is written to ``4_scan_chains.txt`` in
+  holds 209 (run 15). Each chain is ordered on the clock tree, and its order is written to ``4_scan_chains.txt`` in
   the build's results.
 
 Power
 =====
 
-* The block's own static drop is 1.70% on VDD and 1.84% on VSS with ideal supplies at its M9 pins (run 14, final
-  stage report), so the top may add up to 1.3% on VDD and 1.16% on VSS to stay within the specification's 3% per rail,
+* The block's own static drop is 1.56% on VDD and 1.87% on VSS with ideal supplies at its M9 pins (run 15,
+  ``signoff``), so the top may add up to 1.44% on VDD and 1.13% on VSS to stay within the specification's 3% per rail,
   since the drops add.
-* Power in functional mode is 111.8 mW at TT with the bench's sustained workload (run 14). The SRAMs took 97.9 mW, an
-  estimate from the specification's figures in run 13. Power in shift mode has not been measured.
+* Power in functional mode is 111.7 mW at TT with the bench's sustained workload (run 15). The SRAMs take 97.9 mW of
+  it, an estimate from the specification's figures.
+* Power in shift mode is 19.6 mW at TT (run 15, ``make shift-power``), a vectorless estimate: every net toggles in
+  half of the 100 MHz shift cycles, and the SRAMs count at their Liberty power only.
 
 Hand-off views
 ==============
@@ -97,60 +99,60 @@ would otherwise count them twice, and every input is given a fixed 30 ps transit
 the top applies its own.
 
 ``make check-liberty`` times the flat routed block and its model under the same constraints, transition and load and
-holds them to 2 ps. On run 14's views the input setup and hold agree within 0.1 ps at every corner, and so do the
-maximum clock-to-output of ``hdr_ready`` and the AXI4-Lite outputs and the ``axi_clk`` insertion. Three differences
-stay, and the top must allow for them:
+holds them to 2 ps. On run 15's views the input setup and hold agree within 0.1 ps at every corner, and so do the
+maximum clock-to-output of ``hdr_ready`` and the ``axi_clk`` insertion; the maximum of the AXI4-Lite outputs agrees
+within 0.9 ps, but for the worst single port at SS (2.1 ps). Three differences stay, and the top must allow for them:
 
-* ``res_valid`` and ``res_status`` come out 4.2 to 6.5 ps later on the block than in the model. Their registers and
+* ``res_valid`` and ``res_status`` come out 3.7 to 6.5 ps later on the block than in the model. Their registers and
   output buffers sit about 110 um west of their pins, and the model puts the top's load at the buffer, without the
   wire. This breaks the plan's rule that every port is registered next to its pin and is open.
 * The models have no minimum clock-to-output, because the writer gives maximum arcs only. The block's minimum is 6.4
-  to 20.3 ps earlier than the model's single arc, so hold at the top's side of the outputs must be timed on the
+  to 19.0 ps earlier than the model's single arc, so hold at the top's side of the outputs must be timed on the
   routed netlist and SPEF, or with the minimum figures below.
 * The model's minimum ``clk`` insertion is the earliest clock pin with a check, which is an SRAM
-  (``tree[6].hi``); the earliest register is 14 to 28 ps later.
+  (``window.sram_a`` at SS, ``tree[1].hi`` at TT and FF); the earliest register is 9.4 to 20.4 ps later.
 
 .. list-table::
    :header-rows: 1
 
-   * - run 14, routed block, ps
+   * - run 15, routed block, ps
      - ss
      - tt
      - ff
    * - ``res_*`` clock to output, max (``res_valid``)
-     - 528.7
-     - 400.4
-     - 332.4
+     - 534.9
+     - 406.0
+     - 337.7
    * - ``res_*`` clock to output, min
-     - 378.3
-     - 294.8
-     - 249.4
+     - 376.2
+     - 292.4
+     - 247.1
    * - ``hdr_ready`` clock to output, max and min
-     - 491.7, 468.4
-     - 375.8, 357.8
-     - 312.9, 296.3
+     - 494.9, 473.6
+     - 379.4, 361.9
+     - 316.2, 300.1
    * - ``s_axi_*`` clock to output, max and min
-     - 471.4, 396.5
-     - 347.3, 296.7
-     - 277.5, 239.4
+     - 474.3, 396.4
+     - 348.9, 297.2
+     - 278.7, 239.8
    * - ``hdr_*`` setup and hold slack
-     - 94.6, 76.7
-     - 200.9, 61.2
-     - 258.7, 49.3
+     - 93.2, 78.8
+     - 197.3, 62.1
+     - 254.7, 51.1
    * - ``clk`` register insertion, min to max
-     - 227.1 to 322.8
-     - 179.8 to 258.3
-     - 155.7 to 225.7
+     - 226.8 to 295.4
+     - 179.6 to 238.9
+     - 155.6 to 211.3
    * - ``axi_clk`` register insertion, min to max
-     - 271.5 to 306.3
-     - 205.2 to 232.2
-     - 167.7 to 190.6
+     - 271.7 to 306.6
+     - 205.4 to 232.3
+     - 167.8 to 190.4
 
 The SRAMs have typical-only views, which are used at every corner. An arc that passes through an SRAM takes the SRAM's
 typical delay in all three models, so the ``.lib`` figures are estimates. ``scan_en`` and ``test_mode`` are held low in
 functional mode and have no arcs, and neither have ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which the block does
 not use. The models list ``VDD`` and ``VSS`` as inputs without arcs.
 
-The views and figures above were written with ``make views-only`` from run 14's final database (commit 1b726b4, with
-the view scripts of the following commit), which does not sign off (see the README). ``make views`` itself, with the
-flow run before it, has not been run.
+The views and figures above were written with ``make views-only`` from run 15's final database (flow inputs of
+commit 5cf3a32, view scripts of commit 15310f8). Their sizes and checksums are in ``runs/15_views.rst``. ``make views``
+itself, with the flow run before it, has not been run.

@@ -8,36 +8,35 @@ action with the packet's handle. It sustains one packet every two cycles at 1.06
 counters are reached over AXI4-Lite. The block is laid out flat in ASAP7 with OpenROAD-flow-scripts and 20 SRAM
 macros.
 
-![floorplan, run 14](doc/floorplan.png)
+![floorplan, run 15](doc/floorplan.png)
 
-*Floorplan of the routed block of run 14, drawn by `scripts/floorplan_picture.py` from the final DEF: SRAMs by unit,
-standard-cell density in grey, pin groups on the edges. The routed picture is `runs/14_routed_layout.png`.*
+*Floorplan of the routed block of run 15, drawn by `scripts/floorplan_picture.py` from the final DEF: SRAMs by unit,
+standard-cell density in grey, pin groups on the edges. The routed picture is `runs/15_routed_layout.png`.*
 
 ## Targets
 
-Figures come from run 14 (commit 1b726b4), a `make signoff` from an empty build folder, unless another source is named.
-Run 14 is **not signed off**: `signoff` fails hold at FF on 64 inputs of two SRAMs and the port skew of `clk`, and the
-project's clock check fails on the same two SRAMs. Each miss is listed in `signoff/pending` and traced in
-`runs/14_clean_build.rst`. Run 13 (commit b40aa8b, an earlier flow assembled from the builds of runs 09, 12 and 13)
-gave SIGNOFF PASS. Figures that involve the SRAMs rest on their typical-only views and are estimates.
+Figures come from run 15 (flow inputs of commit 5cf3a32, sign-off at commit 15310f8), a `make signoff` that started at
+the clock tree stage on run 14's placed block, which `make signoff` had built from an empty folder, unless another
+source is named. Run 15 is **signed off**: `signoff` gives SIGNOFF PASS and every one of the project's own scripts
+passes (`make signoff: passed`). Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS +5.1 ps at SS (SRAM paths are estimates) | run 14 |
-| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 14 |
-| hold | 8 ps uncertainty, SS and FF | **fails at FF: -13.1 ps on 64 inputs of `window.sram_a` and `tree[0].lo`**; every other endpoint passes | run 14 |
-| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` 263.1 to 343.7 ps, skew 80.7 ps; `axi_clk` 280.8 to 302.9 ps, skew 22.1 ps; **`sram_a` 30.4 ps and `tree[0].lo` 22.3 ps after their drivers** | run 14 |
-| port skew | 47 ps for `clk` (sign-off) | **55.6 ps at SS** (one register of 730) | run 14 |
-| data slew, clock slew | Liberty limit 320 ps; 60 ps clock (sign-off) | both pass | run 14 |
+| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS +8.8 ps at SS (an SRAM address path, an estimate); +141.6 ps at TT, +207.3 ps at FF | run 15 |
+| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 15 |
+| hold | 8 ps uncertainty, SS and FF | +8.1 ps at FF, +16.9 ps at TT, +27.5 ps at SS; SRAM inputs +14.9 ps or more at FF | run 15 |
+| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` 262.0 to 315.5 ps, skew 53.5 ps; `axi_clk` 281.0 to 303.2 ps, skew 22.2 ps; SRAMs 11.2 to 45.7 ps before their drivers | run 15 |
+| port skew | 47 ps for `clk` (sign-off) | 24.4 ps at SS | run 15 |
+| data slew, clock slew | Liberty limit 320 ps; 60 ps clock (sign-off) | 251.8 ps at FF; 48.2 ps at TT | run 15 |
 | throughput | at most 2.0 cycles per packet | 2.000 | bench `+test=workload` |
 | key to action | at most 20 cycles | 18 | bench `+test=workload` |
-| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,118 cells at synthesis, 20 macros | run 14 |
-| outline | 336.96 x 168.48 um, fixed at RTL freeze | 56,771 um2 | run 14 |
-| SLVT share | at most 35% of cells | 5.3% routed (own check) | run 14 |
+| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,118 cells at synthesis, 87,922 placed, 20 macros | run 15 |
+| outline | 336.96 x 168.48 um, fixed at RTL freeze | 56,771 um2 | run 15 |
+| SLVT share | at most 35% of cells | 5.2% routed (own check) | run 15 |
 | starting utilization | 48% | 48.3% of 336.96 x 168.48 um | run 01c |
-| static IR drop | at most 3% per rail | 1.70% VDD, 1.84% VSS (final stage report; sign-off passes) | run 14 |
-| DRC and LVS | no class of error beyond a stock block's | both pass | run 14 |
-| sign-off | SIGNOFF PASS at every check | SIGNOFF FAIL: 25 checks pass, slack and clocks fail | run 14 |
+| static IR drop | at most 3% per rail | 1.56% VDD, 1.87% VSS | run 15 |
+| DRC and LVS | no class of error beyond a stock block's | both pass | run 15 |
+| sign-off | SIGNOFF PASS at every check | SIGNOFF PASS: 27 checks pass, none fails (lock, frozen, antenna, rebuilt, levels, faults and record not applicable) | run 15 |
 | coverage | 90% of lines and branches, in CI from RTL freeze | 100% lines, 99.3% branches; mutants 28 of 30 and 20 of 20 | `make bench` |
 
 ## Using it
@@ -78,12 +77,14 @@ review or a failing test, and coverage runs in CI.
 Closed: specification and review table, RTL at full size, reference model and testbench (all twelve runs pass),
 constraints for `func` and `shift`, floorplan, power grid, scan chains (ordered again on the clock tree), placement,
 clock trees with clock gate and SRAM taps, routing and GDS, repair after routing, final SLVT swaps. Run 14 rebuilt
-everything from an empty build folder; its placement equals run 09's in every instance.
+every stage from an empty build folder; run 15 rebuilt every stage from the clock tree on, with the SRAM taps and the
+slew split of design review C5 and C6, and gave SIGNOFF PASS with every own script passing. The block is signed off;
+the commits after 15310f8 change only documents and records.
 
-Open, each in `signoff/pending` and the design review (C5, H2): hold at FF and the clock check on two SRAMs whose clock
-buffers hang on a 132 um branch that the reroute after the repair made slower; port skew on `clk` at one register;
-the timing models' result outputs (registers about 110 um from their pins) and their missing minimum
-clock-to-output arcs. The block is not signed off at this commit, and release 1.0 has not been made.
+Open, in `signoff/pending` and the design review (H2): the timing models' result outputs read 3.7 to 6.5 ps early,
+because the `res_valid` and `res_status` registers sit about 110 um from their pins (a placement change), and the
+models have no minimum clock-to-output arcs. Release 1.0 has not been made, since `check-liberty` is open. Most of
+the 4,693 hold cells on scan inputs stay too (design review C1), since the repair has one margin for every input.
 
 Hand-off views (`make views`, or `make views-only` on a routed database): GDS, routed netlist, SPEF, the abstract LEF
 (M1 to M7 obstructed except the top's M7 tracks, checked by `make check-abstract`), Liberty models at SS, TT and FF
