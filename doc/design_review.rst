@@ -194,7 +194,8 @@ that measured them.
        run 13's placed block that took the tree stage from 9,608 to 7,137 hold cells (6,906 to 4,461 on scan inputs)
        for 13.9 mm more chain wire (24.7 to 38.6 mm). The rest comes from the margin, and stays open: a repair margin
        for scan inputs apart from functional inputs would remove most of it, and the resizer has one margin for all.
-     - run 14: 7,480 hold cells against 9,994, 4,599 of them on scan inputs against 7,196
+     - run 14: 7,480 hold cells against 9,994, 4,599 of them on scan inputs against 7,196; run 15: 7,082, 4,693 on
+       scan inputs
    * - C2
      - ``tree[3].hi`` was clocked 18 ps later than the repair after routing predicted, in runs 12 and 13, and ended
        0.9 ps before its earliest driver

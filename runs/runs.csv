@@ -27,7 +27,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 10,7d96439,final,8.0,0,-2.0,,0,13569,sign-off (SS setup; FF hold at 2 scan inputs behind a tap net that a move loaded); every other check passes; own clock check fails (clk reaches 369.6 ps; skew 102.2 ps; no SRAM late); SIGNOFF FAIL
 11,56c6f60,route,6.3,,2.1,,0,,repair after routing with hold repaired to +10 ps on run 09's routed block: the 4 SRAM moves of run 10; 134 hold buffers; 0 slew pins; full reroute 0 violations
 11,56c6f60,final,6.3,0,2.1,,0,13608,sign-off (SS setup; FF hold); SIGNOFF PASS after the stale pending rows were removed; own clock check fails (clk reaches 366.6 ps; skew 99.6 ps; no SRAM late)
-12,6d521c6,cts,0.0,0,7.2,,,,clock gates clustered in twos within 40 um and BUFx16f in the tree (4 threads); own clock check on the estimate: clk 276.3 to 345.4 ps, skew 69.1 ps; 51 hold buffers
+12,6d521c6,cts,0.0,0,7.2,,,,clock gates clustered in twos within 40 um and BUFx16f in the tree (4 threads); own clock check on the estimate: clk 276.3 to 345.4 ps; skew 69.1 ps; 51 hold buffers
 12,6d521c6,grt,15.1,0,9.2,0,,,after repair on global route parasitics; 90 hold buffers added; 53% utilization
 12,6d521c6,route,-8.6,,2.8,,0,,detailed route 0 violations in 73 min (8 threads); repair after routing: 7 SRAM clock buffers moved; 33 slew and 92 split buffers; 57 hold buffers; reroute 0 violations; 31 slew pins left
 12,6d521c6,final,2.9,0,2.8,,0,13678,sign-off (SS setup; FF hold); 15 cells to SLVT in the final stage; electrical fails: 22 pins at FF over 320 ps (all on net16555; worst 337.0 ps); every other check passes; own checks pass (clk 264.1 to 341.7 ps; skew 77.6 ps; SRAMs 0.7 to 44.1 ps before their drivers); SIGNOFF FAIL
@@ -38,3 +38,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 14,1b726b4,route,3.5,,-0.6,,0,,detailed route 0 violations in 71.0 min (8 threads; peak 36.3 GB); 153 hold cells at global route; routed block before the repair: 40 slew pins
 14,1b726b4,eco,-24.7,,-13.1,,0,,repair after routing: 6 SRAM buffers moved (landed -7.5 to +12.5 ps from prediction); 4 left; sram_a and tree[0].lo came out 36 and 32 ps later through a rerouted 132 um clock branch; 190 hold cells; reroute 0 violations in 73.8 min
 14,1b726b4,final,5.1,,-13.1,,0,13459,sign-off (SS setup; FF hold): 14 cells to SLVT; hold fails on 64 SRAM inputs; port skew 55.6 ps on clk; SIGNOFF FAIL; check_clocks fails (sram_a +30.4 ps; tree[0].lo +22.3 ps after their drivers); other own checks pass; 7480 hold cells
+15,5cf3a32,cts,0,0,8.2,,,,start from run 14's placed block; SRAM taps as nets with one SRAM buffer a net; slew split by a copy of the driver before the gate moves; 6825 hold cells; SRAMs 4.3 ps after to 58.2 ps before their drivers on the placement estimate
+15,5cf3a32,route,-26.5,,4.5,0,0,,global route overflow 0 and setup +14.8 ps on its estimate; detailed route 0 violations in 81.6 min (8 threads; peak 37.2 GB); routed block: 4 setup endpoints at the tree[0] SRAMs; 95 slew pins
+15,5cf3a32,eco,8.8,,8.1,,0,,repair after routing: 4 SRAM buffers moved (landed -6.0 to +11.3 ps from prediction); 215 split buffers; 106 hold cells; reroute 0 violations in 73.6 min (peak 39.2 GB)
+15,15310f8,final,8.8,0,8.1,,0,13418,sign-off (SS setup; FF hold): no cell swapped to SLVT; port skew 24.4 ps; SIGNOFF PASS; own checks pass (clk 262.0 to 315.5 ps; skew 53.5 ps; SRAMs 11.2 to 45.7 ps before their drivers); make signoff passed; 7082 hold cells
