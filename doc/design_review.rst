@@ -277,12 +277,15 @@ that measured them.
        The ``res_valid`` and ``res_status`` registers and output buffers sit about 110 um west of their pins, so the
        model, which puts the top's load at the buffer, misses 30 ps of wire and reads 4.3 to 5.9 ps early; this breaks
        the plan's rule that every port is registered next to its pin, needs a placement constraint and a new
-       placement, and stays open. The models have no minimum clock-to-output, since the writer gives maximum arcs only,
+       placement, and stays open. Read on run 14's final block, those registers sit 111 to 113 um from their pins,
+       ``hdr_ready``'s 135 um from its pin on the west edge, and the paths into them have 180 to 412 ps of setup
+       slack at SS, so keeping them by their pins costs no timing. The models have no minimum clock-to-output, since the writer gives maximum arcs only,
        and the flat minimum is 6.2 to 21.7 ps earlier, so the top must take hold at the outputs from the netlist and
        SPEF or from the notes; it stays open. The model's minimum ``clk`` insertion is the earliest clock pin with a
        check, an SRAM, where the clock check counts registers only; the notes explain it. Input setup and hold agree
        within 0.1 ps at every corner.
-     - ``make check-liberty`` on the views of run 14 (fails on the two open causes, listed in ``signoff/pending``)
+     - ``make check-liberty`` on the views of runs 14 and 15 (fails on the two open causes, listed in
+       ``signoff/pending``)
    * - H3
      - the integration notes asked for an origin on a 0.192 um pitch, which aligns the top's M7 tracks only
      - minor
