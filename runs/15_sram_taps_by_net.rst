@@ -196,6 +196,44 @@ The verdict of the second is below under Result.
      - pass
      - pass
 
+Worst paths of the second sign-off run, by mode and corner (shift mode at 100 MHz):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack
+     - from
+     - to
+   * - setup, func, SS
+     - +8.8 ps
+     - ``tree[1].tree_level.cuts[2].bit_index[3]``
+     - ``tree[2].tree_level.lo.memory/addr_in[7]``
+   * - setup, func, TT and FF
+     - +141.6 ps, +207.3 ps
+     - ``rst_n``
+     - ``csr.pass_limit[0]``
+   * - hold, func and shift, SS
+     - +27.5 ps
+     - ``walker.first2_base[257]``
+     - ``recirc_fifo.entry[4].static_q[24]/SI``
+   * - hold, func and shift, TT
+     - +16.9 ps
+     - ``tree[4].tree_level.out_handle[5]``
+     - ``tree[5].tree_level.out_handle[9]/SI``
+   * - hold, func and shift, FF
+     - +8.1 ps
+     - ``recirc_fifo.entry[0].static_q[324]``
+     - ``tree[1].tree_level.cuts[5].bit_index[3]/SI``
+   * - setup, shift, SS
+     - +5,369.3 ps
+     - ``s_axi_awaddr[5]``
+     - ``axi_slave.s_axi_bvalid``
+   * - setup, shift, TT and FF
+     - +5,553.7 ps, +5,655.4 ps
+     - ``axi_aresetn``
+     - ``axi_slave.s_axi_bvalid``
+
 Run 14's ``report.json`` was lost, so its TT and SS hold, its TT and FF setup and its clock slew were not kept.
 
 Result
