@@ -257,6 +257,14 @@ scripts only:
 
 Run 15 is signed off. ``runs/signoff.csv`` holds its figures.
 
-Not checked in this run: the lock check, which reads the locked limits beside the project's own folder and found none
-from the build's checkout (``signoff lock`` passes in the main checkout). The models written from this run's block
-are compared with it in the release record.
+The lock check reads the locked limits beside the project's folder and found none from the build's own checkout, so it
+was not applicable in the run above. ``signoff run signoff/mandyas_acl.toml --release`` on the same build, from the
+main checkout at commit 3f30004 with a folder of its own for its reports, read them and gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mandyas_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The models written from this run's block are compared with it in ``runs/15_views.rst``.

@@ -72,4 +72,6 @@ Checks run on these views by ``make views-only``:
 * New against run 14: the worst AXI4-Lite output at SS (``s_axi_rdata[0]``) reads 2.1 ps early, 0.1 ps past the
   tolerance. It was not traced.
 
-Release 1.0 was not made from these views, because ``check-liberty`` is open.
+The release bars of ``signoff`` pass on run 15's build (``runs/15_sram_taps_by_net.rst``). Release 1.0 was still
+not made from these views: ``check-liberty`` is open, and the result and ready registers break the plan's rule that
+every port is registered next to its pin, which the interface specification repeats for the inputs.

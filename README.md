@@ -83,7 +83,9 @@ the commits after 15310f8 change only documents and records.
 
 Open, in `signoff/pending` and the design review (H2): the timing models' result outputs read 3.7 to 6.5 ps early,
 because the `res_valid` and `res_status` registers sit about 110 um from their pins (a placement change), and the
-models have no minimum clock-to-output arcs. Release 1.0 has not been made, since `check-liberty` is open. Most of
+models have no minimum clock-to-output arcs. `signoff run --release` passes on run 15's build, but release 1.0 has
+not been made, since `check-liberty` is open and those registers break the plan's rule that every port is registered
+next to its pin. Most of
 the 4,693 hold cells on scan inputs stay too (design review C1), since the repair has one margin for every input.
 
 Hand-off views (`make views`, or `make views-only` on a routed database): GDS, routed netlist, SPEF, the abstract LEF
