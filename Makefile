@@ -8,6 +8,8 @@ help:
 	@echo "make eco          repair on the extracted routed block, 5_route.odb again"
 	@echo "make final        fill, final report and GDS, 6_final.*"
 	@echo "make views        hand-off views of the routed block, build/views/"
+	@echo "make views-only   the same views and their checks from VIEWS_RESULTS, no flow"
+	@echo "make shift-power  vectorless shift-mode power at TT of VIEWS_RESULTS"
 	@echo "make signoff      every stage, then signoff and the own checks"
 	@echo "make ci           the CI checks"
 
