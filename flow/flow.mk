@@ -45,7 +45,7 @@ endef
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/tech.mk flow/mandyas_acl.sdc flow/mandyas_acl_flow.sdc
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.mk flow/make_tracks.tcl flow/place_pins.tcl \
   flow/pin_order.cfg flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
-PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/place.mk flow/scan_stitch.tcl flow/place_checks.tcl
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/place.mk flow/port_registers.tcl flow/scan_stitch.tcl flow/place_checks.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts.mk flow/set_rc.tcl flow/cts_macros.tcl flow/cts_repair.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/route.mk
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_sram_taps.tcl flow/eco_split.tcl
@@ -91,7 +91,7 @@ FLOW_TESTS = build/flow-tests
 .PHONY: check-floorplan check-flow-reports
 
 check-floorplan: place
-	CHECK_DESIGN=$(FLOW_RESULTS)/3_place.odb CHECK_SETTINGS=flow/floorplan.mk FLOW_HOME=$(FLOW_HOME) \
+	CHECK_DESIGN=$(FLOW_RESULTS)/3_place.odb CHECK_SETTINGS="flow/floorplan.mk flow/place.mk" FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 check-flow-reports: place
@@ -117,7 +117,7 @@ check-floorplan-bad:
 	  CHECK_SETTINGS=tests/cases/check_floorplan/bad_settings.mk FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl,\
 	  "is rotated" "is on the .south. side" "off the M4 tracks" "not a scan flop" \
-	  "MAX_ROUTING_LAYER is M9" "on the top track" "enters the keep-out")
+	  "MAX_ROUTING_LAYER is M9" "on the top track" "enters the keep-out" "from its pin. over 30")
 
 check-flow-reports-bad:
 	$(call expect_failure,check-flow-reports-bad,\

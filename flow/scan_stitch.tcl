@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] port_registers.tcl]
+
 # SCAN CHAINS
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -14,13 +14,15 @@ proc pass { message } {
 # Only plain assignments are read. A setting the check needs and cannot find
 # fails the check.
 set settings {}
-set file [open $::env(CHECK_SETTINGS)]
-while { [gets $file line] >= 0 } {
-  if { [regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*([^$#]*?)\s*(?:#.*)?$} $line -> name value] } {
-    dict set settings $name $value
+foreach path $::env(CHECK_SETTINGS) {
+  set file [open $path]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*([^$#]*?)\s*(?:#.*)?$} $line -> name value] } {
+      dict set settings $name $value
+    }
   }
+  close $file
 }
-close $file
 
 proc setting { name } {
   global settings
@@ -168,6 +170,106 @@ foreach bterm [$block getBTerms] {
 if { $misplaced == 0 } {
   pass "$port_count ports: hdr_* west, res_* east, the rest south, all on M6 or below"
 }
+
+# PORT REGISTERS
+# An output's driver, reached through inverters and buffers, must be a
+# register, and an input that reaches only D pins that way is registered.
+# Those registers and the cells between them and the pin lie within the
+# reach of the pin. Scan ports belong to the chains, and an input that meets
+# a gate first has no register of its own.
+proc port_cells { bterm } {
+  set cells {}
+  set net [$bterm getNet]
+  if { [$bterm getIoType] eq "OUTPUT" } {
+    while { $net ne "NULL" } {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver eq "" } {
+        return [list none $cells]
+      }
+      lappend cells $driver
+      set master_name [[$driver getMaster] getName]
+      if { [regexp {^(SDF|DFF)} $master_name] } {
+        return [list register $cells]
+      }
+      if { ![regexp {^(BUF|HB|INV)} $master_name] } {
+        return [list logic $cells]
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return [list none $cells]
+  }
+  set nets [list $net]
+  set registers 0
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if { [regexp {^(BUF|HB|INV)} $master_name] && [[$inst getFirstOutput] getNet] ne "NULL" } {
+        lappend cells $inst
+        lappend nets [[$inst getFirstOutput] getNet]
+      } elseif { [regexp {^(SDF|DFF)} $master_name] && [[$iterm getMTerm] getName] eq "D" } {
+        lappend cells $inst
+        incr registers
+      } else {
+        return [list logic $cells]
+      }
+    }
+  }
+  return [list [expr { $registers ? "register" : "none" }] $cells]
+}
+
+set reach [setting ACL_PORT_REGISTER_REACH]
+set registered 0
+set through_logic {}
+set far_ports 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [regexp {^scan_} $name] || [$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] ne "SIGNAL" } {
+    continue
+  }
+  lassign [port_cells $bterm] kind cells
+  if { $kind eq "logic" && [$bterm getIoType] eq "OUTPUT" } {
+    fail "output $name is driven by [[lindex $cells end] getName], not by a register"
+    continue
+  }
+  if { $kind ne "register" } {
+    lappend through_logic $name
+    continue
+  }
+  incr registered
+  set box [$bterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  foreach inst $cells {
+    set cell_box [$inst getBBox]
+    set distance [expr { (abs(([$cell_box xMin] + [$cell_box xMax]) / 2 - $x) + abs(([$cell_box yMin] + [$cell_box yMax]) / 2 - $y)) / double($dbu) }]
+    if { $reach ne "" && $distance > $reach } {
+      incr far_ports
+      if { $far_ports <= 5 } {
+        fail [format "port %s has %s %.1f um from its pin, over %s" $name [$inst getName] $distance $reach]
+      }
+      break
+    }
+  }
+}
+if { $far_ports > 5 } {
+  fail "[expr { $far_ports - 5 }] more ports have a register or repeater beyond the reach of their pin"
+}
+if { $registered == 0 } {
+  fail "no registered port found"
+} elseif { $far_ports == 0 } {
+  pass "$registered registered ports within $reach um of their pins"
+}
+pass "[llength $through_logic] inputs meet a gate before their register: [join [lsort $through_logic] { }]"
 
 # MACRO ORIENTATION
 # Tree pairs alternate north (even levels) and south (odd levels), lo west of
