@@ -3,13 +3,15 @@
 # register that also feeds internal logic towards that logic, so res_valid
 # and res_status sat 110 um and hdr_ready 135 um from their pins. A port whose
 # register, or an inverter or buffer between register and pin, lies beyond
-# the reach is moved to the pin as a whole, ahead of the chain order and of
-# repair_design, which then buffers the longer internal nets. Scan ports are
-# left to the chains. An input that passes a gate before its register (the
-# handshakes and rst_n) has no register of its own on the port net.
+# half the reach is moved to the pin as a whole, ahead of the chain order and
+# of repair_design, which then buffers the longer internal nets. Half, because
+# legalization spreads the cells piled on the pins by up to 20 um and nudges
+# the others by a few. Scan ports are left to the chains. An input that passes
+# a gate before its register (the handshakes and rst_n) has no register of its
+# own on the port net.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr { $::env(ACL_PORT_REGISTER_REACH) * $dbu }]
+set reach [expr { $::env(ACL_PORT_REGISTER_REACH) * $dbu / 2 }]
 set core [$block getCoreArea]
 
 proc is_register { inst } {
