@@ -77,8 +77,10 @@ proc distance { inst x y } {
 
 # TARGETS
 # A cell on the paths of several ports (one register for s_axi_awready and
-# s_axi_wready) goes to the mean of their pins.
-set targets {}
+# s_axi_wready) goes to the mean of all their pins, whether or not each of
+# those ports is far.
+set pins_of {}
+set moved {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { [regexp {^scan_} $name] || [$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] ne "SIGNAL" } {
@@ -94,6 +96,7 @@ foreach bterm [$block getBTerms] {
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set far 0
   foreach inst $cells {
+    dict lappend pins_of $inst [list $x $y]
     if { [distance $inst $x $y] > $reach } {
       set far 1
     }
@@ -103,16 +106,15 @@ foreach bterm [$block getBTerms] {
   }
   utl::info FLW 826 [format "%-16s %2d cells moved to the pin, the furthest %.1f um away" $name [llength $cells] \
     [expr { [tcl::mathfunc::max {*}[lmap inst $cells { distance $inst $x $y }]] / double($dbu) }]]
-  foreach inst $cells {
-    dict lappend targets $inst [list $x $y]
-  }
+  lappend moved {*}$cells
 }
 
 # MOVES
 # Cells are put on the pin, clamped to the core, and legalized by the
 # detailed placement that follows.
-foreach inst [dict keys $targets] {
-  set points [dict get $targets $inst]
+set moved [lsort -unique $moved]
+foreach inst $moved {
+  set points [dict get $pins_of $inst]
   set x [expr { round([::tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])) }]
   set y [expr { round([::tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])) }]
   set master [$inst getMaster]
@@ -121,4 +123,4 @@ foreach inst [dict keys $targets] {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-utl::info FLW 827 "[dict size $targets] port cells moved to their pins"
+utl::info FLW 827 "[llength $moved] port cells moved to their pins"
