@@ -175,16 +175,18 @@ signoff: final
 # HAND-OFF VIEWS
 # views-only writes the views of the routed database in VIEWS_RESULTS without
 # running the flow. Each OpenROAD run is a session of its own: one per
-# Liberty corner, one per constraint mode and one for the abstract. The
-# abstract and the timing models are then checked against the routed block
-# (scripts/abstract.mk, scripts/liberty.mk).
+# Liberty corner, one more per corner for the output arcs of its min library,
+# one per constraint mode and one for the abstract. The abstract and the
+# timing models are then checked against the routed block (scripts/abstract.mk,
+# scripts/liberty.mk).
 VIEWS_RESULTS ?= $(FLOW_RESULTS)
 VIEWS_OUT ?= build/views
 VIEWS_LOGS ?= build/views_logs
-VIEWS_RUNS = ss tt ff func shift abstract
+VIEWS_RUNS = ss tt ff ss_min tt_min ff_min func shift abstract
 VIEWS_FILES = mandyas_acl.gds mandyas_acl.v mandyas_acl.spef mandyas_acl.lef \
-  mandyas_acl_ss.lib mandyas_acl_tt.lib mandyas_acl_ff.lib mandyas_acl_func.sdc mandyas_acl_shift.sdc \
-  mandyas_acl_pin_order.cfg
+  mandyas_acl_ss.lib mandyas_acl_tt.lib mandyas_acl_ff.lib \
+  mandyas_acl_ss_min.lib mandyas_acl_tt_min.lib mandyas_acl_ff_min.lib \
+  mandyas_acl_func.sdc mandyas_acl_shift.sdc mandyas_acl_pin_order.cfg
 
 .PHONY: views views-only
 
@@ -193,7 +195,7 @@ views: final
 
 views-only:
 	@mkdir -p $(VIEWS_OUT) $(VIEWS_LOGS)
-	@rm -f $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES))
+	@rm -f $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES)) $(VIEWS_LOGS)/mandyas_acl_*_capacitance.lib
 	@failed=""; \
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_OUT)/mandyas_acl.gds || failed="gds"; \
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_OUT)/mandyas_acl.spef || failed="$$failed spef"; \
@@ -204,9 +206,14 @@ views-only:
 	  echo "views: $$run, log $(VIEWS_LOGS)/$$run.log"; \
 	  script=flow/write_views.tcl; \
 	  if [ $$run = abstract ]; then script=flow/write_abstract.tcl; fi; \
-	  VIEWS_RUN=$$run VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_OUT=$(VIEWS_OUT) \
+	  VIEWS_RUN=$$run VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_OUT=$(VIEWS_OUT) VIEWS_WORK=$(VIEWS_LOGS) \
 	    $(OPENROAD) -exit -no_init -no_splash -threads 4 $$script > $(VIEWS_LOGS)/$$run.log 2>&1 \
 	    || failed="$$failed $$run"; \
+	done; \
+	for corner in ss tt ff; do \
+	  tclsh flow/merge_min_model.tcl $(VIEWS_OUT)/mandyas_acl_$$corner.lib \
+	    $(VIEWS_LOGS)/mandyas_acl_$${corner}_min_capacitance.lib $(VIEWS_OUT)/mandyas_acl_$${corner}_min.lib \
+	    >> $(VIEWS_LOGS)/$${corner}_min.log 2>&1 || failed="$$failed $${corner}_min"; \
 	done; \
 	for file in $(VIEWS_FILES); do \
 	  test -s $(VIEWS_OUT)/$$file || failed="$$failed $$file"; \

@@ -10,16 +10,43 @@ foreach input {6_final.odb 6_final.spef} {
 file mkdir $out
 read_db $results/6_final.odb
 
+# The cells' input pins have a capacitance range, and the timer takes its
+# low end for early paths. write_timing_model gives late arcs only, so an
+# output's clock to output comes from the high end, up to 11 ps later than
+# the block's own early path at FF, which hides hold at the top. The min
+# runs therefore time the block with each range closed to its low end, and
+# their output arcs go into the min library (flow/merge_min_model.tcl).
+proc min_capacitance_copy { library folder } {
+  file mkdir $folder
+  set copy $folder/[file rootname [file tail $library]]
+  set input [open "|gzip -dcf $library"]
+  set text [read $input]
+  close $input
+  set count [regsub -all {(capacitance_range \(\s*)([-0-9.eE+]+)(\s*,\s*)[-0-9.eE+]+} $text {\1\2\3\2} text]
+  if { $count == 0 } {
+    puts "write_views: FAIL $library has no capacitance range"
+    exit 1
+  }
+  set output [open $copy w]
+  puts -nonewline $output $text
+  close $output
+  return $copy
+}
+
 # LIBRARIES
 # Each session loads the libraries of one corner only. With several corners
 # loaded, the fast model gets the slow clock-to-output and hides hold at the top.
 # The constraint runs pick their reference registers at the slow corner.
-set corner [dict get {ss SS tt TT ff FF func SS shift SS} $run]
+set corner [dict get {ss SS tt TT ff FF ss_min SS tt_min TT ff_min FF func SS shift SS} $run]
 set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
 suppress_message STA 1212
 foreach flavour {LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*] 0]
+    set library [lindex [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*] 0]
+    if { [string match *_min $run] } {
+      set library [min_capacitance_copy $library $::env(VIEWS_WORK)/lib_$run]
+    }
+    read_liberty $library
   }
 }
 
@@ -42,4 +69,8 @@ if { $run in {func shift} } {
 
 # TIMING MODEL
 read_sdc flow/mandyas_acl_views.sdc
-write_timing_model -library_name mandyas_acl_$run -cell_name mandyas_acl $out/mandyas_acl_$run.lib
+if { [string match *_min $run] } {
+  write_timing_model -library_name mandyas_acl_$run -cell_name mandyas_acl $::env(VIEWS_WORK)/mandyas_acl_${run}_capacitance.lib
+} else {
+  write_timing_model -library_name mandyas_acl_$run -cell_name mandyas_acl $out/mandyas_acl_$run.lib
+}

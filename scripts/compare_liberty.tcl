@@ -1,13 +1,14 @@
 set corner $::env(COMPARE_CORNER)
 set results $::env(COMPARE_RESULTS)
 set model $::env(COMPARE_MODEL)
+set model_min $::env(COMPARE_MODEL_MIN)
 set abstract $::env(COMPARE_ABSTRACT)
 set work $::env(COMPARE_WORK)
 if { $corner ni {ss tt ff} } {
   puts "compare_liberty: FAIL corner '$corner' is not ss, tt or ff"
   exit 1
 }
-foreach input [list $results/6_final.odb $results/6_final.spef $model $abstract] {
+foreach input [list $results/6_final.odb $results/6_final.spef $model $model_min $abstract] {
   if { ![file readable $input] } {
     puts "compare_liberty: FAIL cannot read $input"
     exit 1
@@ -150,6 +151,7 @@ proc measure { side_name } {
       dict set figures $side_name "$label clock to output $side" [extreme $delays $side]
     }
     dict set figures $side_name "$label worst port, max" {}
+    dict set figures $side_name "$label worst port, min" {}
   }
 }
 
@@ -193,12 +195,12 @@ set flat_ports [lsort [lmap port [get_ports *] { get_full_name $port }]]
 measure flat
 set arrivals [input_arrivals]
 
-# Register clock latency, the rising arrival at every flop: the earliest
-# early arrival, the mean of each flop's early and late arrival, which the
-# port budgets count from, and the latest late arrival. write_timing_model
-# takes its clock tree paths over every clock pin with a check, clock gates
-# and SRAMs too, so the earliest of those is given as well.
-set earliest {}
+# Clock insertion. write_timing_model takes its clock tree paths over every
+# clock pin with a check, clock gates and SRAMs too, so the insertion that
+# the model states is compared with the earliest early and the latest late
+# rising arrival over those pins. The registers' own earliest, mean (which
+# the port budgets count from) and latest are given for the notes.
+set extremes {}
 set latencies {}
 foreach pin [all_registers -clock_pins] {
   set cell [[[$pin instance] cell] name]
@@ -206,8 +208,11 @@ foreach pin [all_registers -clock_pins] {
   set late [get_property $pin arrival_max_rise]
   foreach clock [get_property $pin clocks] {
     set clock [get_name $clock]
-    if { ![dict exists $earliest $clock] || $early < [lindex [dict get $earliest $clock] 0] } {
-      dict set earliest $clock [list $early [get_full_name $pin]]
+    if { ![dict exists $extremes $clock min] || $early < [lindex [dict get $extremes $clock min] 0] } {
+      dict set extremes $clock min [list $early [get_full_name $pin]]
+    }
+    if { ![dict exists $extremes $clock max] || $late > [lindex [dict get $extremes $clock max] 0] } {
+      dict set extremes $clock max [list $late [get_full_name $pin]]
     }
     if { ![string match ICG* $cell] && ![string match fakeram* $cell] } {
       dict lappend latencies $clock [list $early $late]
@@ -221,10 +226,11 @@ foreach clock {clk axi_clk} {
   }
   set pairs [dict get $latencies $clock]
   set means [lmap pair $pairs { expr { ([lindex $pair 0] + [lindex $pair 1]) / 2 } }]
-  dict set figures flat "$clock insertion min" [list [tcl::mathfunc::min {*}[lmap pair $pairs { lindex $pair 0 }]] registers]
-  dict set figures flat "$clock insertion mean" [list [expr { [tcl::mathop::+ {*}$means] / [llength $means] }] registers]
-  dict set figures flat "$clock insertion max" [list [tcl::mathfunc::max {*}[lmap pair $pairs { lindex $pair 1 }]] registers]
-  dict set figures flat "$clock earliest clock pin" [dict get $earliest $clock]
+  dict set figures flat "$clock insertion min" [dict get $extremes $clock min]
+  dict set figures flat "$clock insertion max" [dict get $extremes $clock max]
+  dict set figures flat "$clock register insertion min" [list [tcl::mathfunc::min {*}[lmap pair $pairs { lindex $pair 0 }]]]
+  dict set figures flat "$clock register insertion mean" [list [expr { [tcl::mathop::+ {*}$means] / [llength $means] }]]
+  dict set figures flat "$clock register insertion max" [list [tcl::mathfunc::max {*}[lmap pair $pairs { lindex $pair 1 }]]]
 }
 
 # MODEL
@@ -232,7 +238,8 @@ foreach clock {clk axi_clk} {
 # cleared. The flat block's libraries stay loaded and go unused.
 sta::clear_sta
 read_lef $abstract
-read_liberty $model
+read_liberty -max $model
+read_liberty -min $model_min
 set cell [sta::find_liberty_cell mandyas_acl]
 if { $cell eq "NULL" } {
   puts "compare_liberty: FAIL $model has no cell mandyas_acl"
@@ -347,44 +354,47 @@ foreach clock {clk axi_clk} {
       exit 1
     }
   }
-  dict set figures model "$clock insertion mean" {}
-  dict set figures model "$clock earliest clock pin" [dict get $figures model "$clock insertion min"]
+  foreach side {min mean max} {
+    dict set figures model "$clock register insertion $side" {}
+  }
 }
 
 # PORT BY PORT
-# The port of each output group whose own latest clock to output differs
-# most between the two sides
+# The port of each output group whose own latest, and own earliest, clock
+# to output differs most between the two sides
 set failures {}
 foreach group $output_groups {
   set label [lindex $group 0]
-  set flat_delays [dict get $port_delays flat $label max]
-  set model_delays [dict get $port_delays model $label max]
-  foreach port [lsort -unique [concat [dict keys $flat_delays] [dict keys $model_delays]]] {
-    if { ![dict exists $flat_delays $port] || ![dict exists $model_delays $port] } {
-      lappend failures "$port: a clocked path on one side only"
+  foreach side {max min} {
+    set flat_delays [dict get $port_delays flat $label $side]
+    set model_delays [dict get $port_delays model $label $side]
+    foreach port [lsort -unique [concat [dict keys $flat_delays] [dict keys $model_delays]]] {
+      if { ![dict exists $flat_delays $port] || ![dict exists $model_delays $port] } {
+        lappend failures "$port: a clocked $side path on one side only"
+      }
     }
-  }
-  set worst {}
-  dict for { port delay } $flat_delays {
-    if { ![dict exists $model_delays $port] } {
+    set worst {}
+    dict for { port delay } $flat_delays {
+      if { ![dict exists $model_delays $port] } {
+        continue
+      }
+      set difference [expr { abs([dict get $model_delays $port] - $delay) }]
+      if { $worst eq "" || $difference > [lindex $worst 0] } {
+        set worst [list $difference $port]
+      }
+    }
+    if { $worst eq "" } {
       continue
     }
-    set difference [expr { abs([dict get $model_delays $port] - $delay) }]
-    if { $worst eq "" || $difference > [lindex $worst 0] } {
-      set worst [list $difference $port]
-    }
+    set name "$label worst port, $side"
+    set port [lindex $worst 1]
+    dict set figures flat $name [list [dict get $flat_delays $port] $port]
+    dict set figures model $name [list [dict get $model_delays $port] $port]
   }
-  if { $worst eq "" } {
-    continue
-  }
-  set name "$label worst port, max"
-  set port [lindex $worst 1]
-  dict set figures flat $name [list [dict get $flat_delays $port] $port]
-  dict set figures model $name [list [dict get $model_delays $port] $port]
 }
 
 # TABLE
-puts "compare_liberty: corner $corner, model $model, load $load fF, tolerance $tolerance ps"
+puts "compare_liberty: corner $corner, model $model, min library $model_min, load $load fF, tolerance $tolerance ps"
 puts ""
 puts [format "%-34s %9s %9s %10s  %s" "figure (ps)" flat model difference where]
 foreach name [dict keys [dict get $figures flat]] {
@@ -396,7 +406,7 @@ foreach name [dict keys [dict get $figures flat]] {
     }
     continue
   }
-  if { [string match "* mean" $name] } {
+  if { [string match "* register insertion *" $name] } {
     puts [format "%-34s %9.1f %9s %10s" $name [lindex $flat 0] - -]
     continue
   }

@@ -9,9 +9,9 @@ VIEWS_LOGS ?= build/views_logs
 LIBERTY_CORNERS = ss tt ff
 LIBERTY_CASES = tests/cases/liberty
 
-# compare_liberty CORNER, MODEL, WORK FOLDER
-compare_liberty = COMPARE_CORNER=$(1) COMPARE_RESULTS=$(VIEWS_RESULTS) COMPARE_MODEL=$(2) \
-  COMPARE_ABSTRACT=$(VIEWS_OUT)/mandyas_acl.lef COMPARE_WORK=$(3) \
+# compare_liberty CORNER, MODEL, MIN LIBRARY, WORK FOLDER
+compare_liberty = COMPARE_CORNER=$(1) COMPARE_RESULTS=$(VIEWS_RESULTS) COMPARE_MODEL=$(2) COMPARE_MODEL_MIN=$(3) \
+  COMPARE_ABSTRACT=$(VIEWS_OUT)/mandyas_acl.lef COMPARE_WORK=$(4) \
   $(OPENROAD) -exit -no_init -no_splash -threads 2 scripts/compare_liberty.tcl
 
 .PHONY: check-liberty check-liberty-bad
@@ -24,7 +24,7 @@ check-liberty:
 	for corner in $(LIBERTY_CORNERS); do \
 	  log=$(VIEWS_LOGS)/compare_$$corner.log; \
 	  table=$(VIEWS_LOGS)/compare_$$corner.txt; \
-	  $(call compare_liberty,$$corner,$(VIEWS_OUT)/mandyas_acl_$$corner.lib,$(VIEWS_LOGS)) > $$log 2>&1; \
+	  $(call compare_liberty,$$corner,$(VIEWS_OUT)/mandyas_acl_$$corner.lib,$(VIEWS_OUT)/mandyas_acl_$${corner}_min.lib,$(VIEWS_LOGS)) > $$log 2>&1; \
 	  sed -n '/^compare_liberty:/,$$p' $$log > $$table; \
 	  if grep -q "^compare_liberty: $$corner: passed" $$table; then \
 	    echo "check-liberty: $$corner passed, $$table"; \
@@ -50,4 +50,4 @@ check-liberty-bad:
 	@if cmp -s $(VIEWS_OUT)/mandyas_acl_tt.lib $(LIBERTY_BAD)/mandyas_acl_tt.lib; then \
 	  echo "check-liberty-bad: $(LIBERTY_CASES)/res_valid_late.awk changed nothing"; exit 1; fi
 	$(call expect_failure,check-liberty-bad,\
-	  $(call compare_liberty,tt,$(LIBERTY_BAD)/mandyas_acl_tt.lib,$(LIBERTY_BAD)),$(LIBERTY_BAD_FAULTS))
+	  $(call compare_liberty,tt,$(LIBERTY_BAD)/mandyas_acl_tt.lib,$(VIEWS_OUT)/mandyas_acl_tt_min.lib,$(LIBERTY_BAD)),$(LIBERTY_BAD_FAULTS))
