@@ -235,6 +235,22 @@ Synthesis
 * ``flow/tech.mk`` builds the macro list from the three shapes in use and drops ``fakeram_256x128`` from it, so an
   instance of the withdrawn shape has no view and stops synthesis at the hierarchy check.
 
+Port registers
+==============
+
+Every port is registered next to its pin. Global placement pulls a port register that also feeds internal logic
+towards that logic: in run 15 ``res_valid`` and ``res_status`` sat 128 um and ``hdr_ready`` 180 um from their pins, and
+63 ports had a register or port buffer more than 30 um away. Right after global placement, ahead of the chain order,
+``flow/port_registers.tcl`` therefore walks from each port through buffers and inverters to its register (for an
+output, the register that drives it; for an input, the registers whose D pins it alone reaches). A port with any such
+cell more than 15 um from its pin has all of them moved onto the pin, and ``repair_design`` then buffers the longer
+internal nets. A cell on the paths of several ports goes to the mean of their pins (``s_axi_awready`` and
+``s_axi_wready`` share a register). The 15 um are half of ``ACL_PORT_REGISTER_REACH``, because legalization spreads the
+cells piled on the pins by up to 20 um. ``make check-floorplan`` holds every such cell within the 30 um reach.
+
+Scan ports are left to the chains. 46 inputs meet a gate before their register: the header and AXI4-Lite handshakes,
+the AXI4-Lite addresses and strobes, the resets and ``test_mode``. Their budgets cover that gate.
+
 Scan
 ====
 
@@ -395,7 +411,8 @@ Checks
      - outline, utilization over 55%, rows inside a macro keep-out, a pin on the wrong side or above M6, a macro out of
        its row or orientation or rotated, a macro pin off the M4 tracks, a plain flip-flop, chains that are not 16
        domain-pure chains ending at their own ``scan_out``, SE not from ``scan_en``, routing layers outside M1 to M7,
-       routed signal wires (not covered yet), M7 metal or M7 tracks within spacing of a top track
+       routed signal wires (not covered yet), M7 metal or M7 tracks within spacing of a top track, a port register or
+       a buffer or inverter between it and its pin more than 30 um from the pin, an output not driven by a register
      - ``make check-floorplan-bad``, ``tests/cases/check_floorplan``
    * - ``make check-flow-reports``
      - an error in a stage log, a constraint that matches nothing, a ``check_setup`` warning such as an unconstrained

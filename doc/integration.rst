@@ -88,6 +88,9 @@ Hand-off views
   side, layer or span.
 * ``mandyas_acl_ss.lib``, ``mandyas_acl_tt.lib`` and ``mandyas_acl_ff.lib`` are timing models of the block in
   functional mode at the slow, typical and fast corner.
+* ``mandyas_acl_ss_min.lib``, ``mandyas_acl_tt_min.lib`` and ``mandyas_acl_ff_min.lib`` are the min libraries of the
+  same corners. The top reads each beside its model, the model with ``read_liberty -max`` and the min library with
+  ``read_liberty -min``, so that hold at the top's side of the outputs sees the block's early clock to output.
 * ``mandyas_acl_func.sdc`` and ``mandyas_acl_shift.sdc`` are the block's constraints in each mode, written from the
   routed block at the slow corner, with the port budgets referred to the register nearest the mean clock arrival.
 * ``mandyas_acl_pin_order.cfg`` is a copy of the pin order.
@@ -97,6 +100,14 @@ corners loaded, the fast model would take the slow clock-to-output and hide hold
 the functional constraints without their driving cells and output loads, since the top brings its own and the models
 would otherwise count them twice, and every input is given a fixed 30 ps transition. The models carry no derate, so
 the top applies its own.
+
+``write_timing_model`` gives late arcs only. The cells' input pins have a capacitance range, and the timer takes its
+high end for late paths and its low end for early ones, so a single arc puts an output's clock to output 6 to 11 ps
+later than the block's own early path at FF. A second session per corner therefore times the block on run-time copies
+of the cell libraries with every range closed to its low end, and ``flow/merge_min_model.tcl`` takes the outputs' pin
+groups of that model into a copy of the corner's model, the min library. The inputs keep the model's setup and hold,
+since closing the ranges also makes the clock inside the block early, and hold at an input would then read 5 to 7 ps
+too easy.
 
 ``make check-liberty`` times the flat routed block and its model under the same constraints, transition and load and
 holds them to 2 ps. On run 15's views the input setup and hold agree within 0.1 ps at every corner, and so do the
