@@ -156,8 +156,43 @@ proc median_register_latency { clock } {
 # after the mean of the port registers at the slow corner, past the port
 # skew limit of 47 ps. The split comes before the clock gates are balanced,
 # so that the gates are moved on the registers' final clocks.
+#
+# A register that the builder hung alone on a net whose driver is far away
+# can't be mended by a split. Run 16 put the hdr_ready register, which sits at
+# its west pin, on a net of a buffer 275 um east, and the net repair added two
+# wire buffers: 144.6 ps of clock slew. The registers near that pin are all
+# behind clock gates, the nearest register net's driver is 85 um away, and a
+# wire that long reads 95 ps of slew on the placement estimate. Such a
+# register is therefore hung on the nearest ungated net of its clock's tree
+# that arrives before the clock's median register latency, within 30 um,
+# through a chain of BUFx8 beside it, one more for as long as the register
+# would still arrive more than half a buffer early. The buffers left idle are
+# removed.
+proc near_tree_net { clock x y radius wanted } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  foreach net [ungated_tree_nets $clock] {
+    if { [string match *_clock [$net getName]] } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      lassign [pin_location $iterm] tap_x tap_y
+      set distance [expr { hypot($tap_x - $x, $tap_y - $y) / $dbu }]
+      set arrival [rise_arrival [$iterm getName]]
+      if { $distance <= $radius && $arrival < $wanted && ($best eq "" || $distance < [lindex $best 1]) } {
+        set best [list $net $distance $arrival]
+      }
+    }
+  }
+  return $best
+}
+
 estimate_parasitics -placement
 set slew_aim 55.0
+set lone 0
 set slow_nets {}
 foreach pin [all_registers -clock_pins] {
   if { [get_property $pin slew_max_rise] > $slew_aim } {
@@ -176,10 +211,53 @@ dict for { name net } $slow_nets {
       lappend loads $iterm
     }
   }
-  if { $driver eq "" || [llength $loads] < 4 } {
+  if { $driver eq "" } {
     continue
   }
   lassign [pin_location $driver] driver_x driver_y
+  if { [llength $loads] < 4 } {
+    set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+    foreach load $loads {
+      if { ![string match SDF* [[[$load getInst] getMaster] getName]] } {
+        continue
+      }
+      set clock [get_name [lindex [get_property [get_pins [$load getName]] clocks] 0]]
+      lassign [pin_location $load] x y
+      set wanted [median_register_latency $clock]
+      set tap [near_tree_net $clock $x $y 30.0 $wanted]
+      if { $tap eq "" } {
+        utl::warn FLW 828 "[$load getName]: no net of the $clock tree within 30 um arrives before [format %.1f $wanted] ps"
+        continue
+      }
+      incr lone
+      set input [lindex $tap 0]
+      set chain {}
+      $load disconnect
+      while { [llength $chain] < 12 } {
+        set buffer [odb::dbInst_create $block $buffer_master clock_lone_buffer_${lone}_[llength $chain]]
+        $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input
+        set input [odb::dbNet_create $block clock_lone_net_${lone}_[llength $chain]]
+        $input setSigType CLOCK
+        [$buffer findITerm Y] connect $input
+        lappend chain $buffer
+        $load connect $input
+        estimate_parasitics -placement
+        set arrival [rise_arrival [$load getName]]
+        set step [expr { ($arrival - [lindex $tap 2]) / [llength $chain] }]
+        if { $arrival > $wanted - $step / 2 || [llength $chain] == 12 } {
+          break
+        }
+        $load disconnect
+      }
+      utl::info FLW 829 [format "%s: alone on %s %.0f um from its driver, now %d buffers below %s (%.0f um), at %.1f ps against a median of %.1f ps" \
+        [$load getName] $name [expr { hypot($x - $driver_x, $y - $driver_y) / $dbu }] [llength $chain] \
+        [[lindex $tap 0] getName] [lindex $tap 1] $arrival $wanted]
+    }
+    remove_idle_buffers $net
+    continue
+  }
   set ranked {}
   foreach load $loads {
     lassign [pin_location $load] x y
