@@ -163,7 +163,7 @@ Closure and hand-off findings
 =============================
 
 A reading of the records, layout pictures, flow scripts and integration notes at the end of run 13 gave the cases
-below, and run 14 added C5 and C6. Rows C1 to C6 concern closure, rows H1 to H4 the hand-off views. Figures name the run
+below, run 14 added C5 and C6, run 15 added C7, and run 16 added C8 and C9. Rows C1 to C9 concern closure, rows H1 to H4 the hand-off views. Figures name the run
 that measured them.
 
 .. list-table::
@@ -195,7 +195,7 @@ that measured them.
        for 13.9 mm more chain wire (24.7 to 38.6 mm). The rest comes from the margin, and stays open: a repair margin
        for scan inputs apart from functional inputs would remove most of it, and the resizer has one margin for all.
      - run 14: 7,480 hold cells against 9,994, 4,599 of them on scan inputs against 7,196; run 15: 7,082, 4,693 on
-       scan inputs
+       scan inputs; run 16: 6,773, 4,458 on scan inputs
    * - C2
      - ``tree[3].hi`` was clocked 18 ps later than the repair after routing predicted, in runs 12 and 13, and ended
        0.9 ps before its earliest driver
@@ -221,7 +221,9 @@ that measured them.
        16 ps of hold uncertainty in place of 8 ps, so SRAM inputs are repaired to +18 ps and keep +7 ps through a
        shift as large as the largest seen (10.6 ps). At FF in run 13, 20 of the 1,796 SRAM inputs were under 10 ps
        (19 of them ``sram_b`` write data), 89 under 20 ps, and the median was 63.7 ps.
-     - run 14: ``sram_b``'s worst input +19.1 ps at FF, and every SRAM input outside C5 +13.0 ps or more
+     - run 14: ``sram_b``'s worst input +19.1 ps at FF, and every SRAM input outside C5 +13.0 ps or more; run 15:
+       +14.9 ps or more; run 16: +7.3 ps (``tree[5].hi``), 3 inputs under 10 ps, on the two SRAMs whose moves after
+       routing landed 12.8 and 15.4 ps later than predicted
    * - C4
      - no ``make signoff`` from an empty build folder had been run at the head; run 13 was assembled from the builds of
        runs 09, 12 and 13
@@ -254,6 +256,37 @@ that measured them.
        driver, fed from the driver's own inputs, so both halves keep the depth of tree that the builder balanced, and
        the split comes before the clock gates are moved
      - run 15
+   * - C7
+     - run 15: the ``res_valid`` and ``res_status`` registers sit 128 um from their east pins and ``hdr_ready``'s
+       180 um from its west pin, against the plan's rule that every port is registered next to its pin; 63 ports
+       have a register or port buffer more than 30 um from the pin
+     - serious
+     - Global placement pulled each register towards the internal logic it also feeds (the result counters, the
+       ingress allocation). ``flow/port_registers.tcl`` now moves every port whose register, or a buffer or inverter
+       between register and pin, lies more than 15 um from the pin onto the pin, right after global placement and
+       ahead of the chain order, and ``make check-floorplan`` fails on any such cell more than 30 um away. The move
+       left the ``hdr_ready`` register alone in the west, where every nearby register is behind a clock gate: the
+       tree builder hung it on a net 132 um long behind two wire buffers, 144.6 ps of clock slew on the placement
+       estimate. The tree stage now hangs such a lone register on the nearest earlier tree net within 30 um through a
+       chain of ``BUFx8`` that brings it to the clock's median latency (5 buffers, 303.1 ps against 307.9 ps)
+     - CI placement check; run 16
+   * - C8
+     - run 16: clock slew 71.7 ps at TT against 60 ps on 9 registers of ``key_builder.store[9]``, whose leaf net's
+       ``BUFx16f`` sits 25 to 35 um from its 13 registers
+     - serious
+     - The tree stage splits a register clock net whose slew on the placement estimate exceeds 55 ps. This net read
+       50.8 ps at SS there and came out 41% higher once routed, while run 15 split ``store[1]``'s net of the same shape
+       and met the limit at 48.2 ps. Open: the split needs a lower threshold on the estimate, or a split on the routed
+       block in the repair after routing, which reroutes every signal wire anyway
+     - open, in ``signoff/pending``
+   * - C9
+     - run 16: ``action_table.bank1`` is clocked 73.6 ps before its earliest driving register, against the clock
+       check's 60 ps
+     - minor
+     - The tree stage left it 67 ps early, and the repair after routing found no free tap within 100 um that predicts
+       10 to 40 ps before its drivers. Its inputs meet setup (the worst setup path of run 16, +11.4 ps, ends on it).
+       Open: a wider search in the repair, or a later tap at the tree stage
+     - open, in ``signoff/pending``
    * - H1
      - the LEF gave the exact shapes of every layer, so a top router saw every free track of M1 to M7 over the block;
        read on run 13's LEF, its merged obstructions blocked 362 of the top's M7 tracks and covered 744 pin shapes
@@ -272,20 +305,19 @@ that measured them.
      - ``scripts/compare_liberty.tcl`` times the flat block and its model at each corner under the same constraints,
        transition and load, and fails on a difference over 2 ps (the model comes from the same timer and parasitics,
        so only table interpolation and the slew at the pin should differ, about 1 ps each). On run 13's models at TT
-       it found four causes. The output load of the constraints stayed in the reduced parasitics while the model was
-       written, so every clock-to-output held 5 fF twice (3.8 to 14.7 ps late); the views constraints now set no load.
-       The ``res_valid`` and ``res_status`` registers and output buffers sit about 110 um west of their pins, so the
-       model, which puts the top's load at the buffer, misses 30 ps of wire and reads 4.3 to 5.9 ps early; this breaks
-       the plan's rule that every port is registered next to its pin, needs a placement constraint and a new
-       placement, and stays open. Read on run 14's final block, those registers sit 111 to 113 um from their pins,
-       ``hdr_ready``'s 135 um from its pin on the west edge, and the paths into them have 180 to 412 ps of setup
-       slack at SS, so keeping them by their pins costs no timing. The models have no minimum clock-to-output, since the writer gives maximum arcs only,
-       and the flat minimum is 6.2 to 21.7 ps earlier, so the top must take hold at the outputs from the netlist and
-       SPEF or from the notes; it stays open. The model's minimum ``clk`` insertion is the earliest clock pin with a
-       check, an SRAM, where the clock check counts registers only; the notes explain it. Input setup and hold agree
-       within 0.1 ps at every corner.
-     - ``make check-liberty`` on the views of runs 14 and 15 (fails on the two open causes, listed in
-       ``signoff/pending``)
+       it found four causes, all now fixed. The output load of the constraints stayed in the reduced parasitics while
+       the model was written, so every clock-to-output held 5 fF twice (3.8 to 14.7 ps late); the views constraints
+       now set no load. The ``res_valid`` and ``res_status`` registers and port buffers sat about 110 um from their
+       pins, so the model, which puts the top's load at the buffer, missed that wire and read 3.7 to 6.5 ps early; the
+       port registers now stand at their pins (C7). The writer gives late arcs only, and the timer takes the high end
+       of each cell pin's capacitance range for late paths and the low end for early ones, so the block's earliest
+       clock to output was 6.4 to 10.9 ps before the model's at FF (run 15). Each corner now also has a min library:
+       the model with the outputs' arcs written from a session at the low end of the ranges, which the top reads with
+       ``read_liberty -min``; the inputs keep the model's setup and hold, since the low end also makes the inside
+       clock early and input hold 5 to 7 ps too easy. The model's minimum ``clk`` insertion is the earliest clock pin
+       with a check, an SRAM; the comparison measured registers only on the block, and now measures the same pins on
+       both sides. On run 16's views every figure agrees within 1.5 ps at every corner
+     - ``make check-liberty`` on run 16's views: passes at SS, TT and FF
    * - H3
      - the integration notes asked for an origin on a 0.192 um pitch, which aligns the top's M7 tracks only
      - minor
@@ -298,4 +330,4 @@ that measured them.
      - ``scripts/floorplan_picture.py`` renders ``doc/floorplan.png`` from the final DEF with each macro named by its
        unit, the standard cells as a density map, the pin sides marked, and no power grid or routes; the routed
        picture stays in ``runs/``
-     - run 14's picture
+     - run 14's picture, drawn again from run 16

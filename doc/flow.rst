@@ -286,7 +286,7 @@ Such a net, once the gate moves below had joined it, carried 16 pins and 192 um 
 of 815 (run 12). Clustering alone gave 284.2 to 371.6 ps. Routed, repaired and extracted, run 13 reached its
 ``clk`` registers at 264.2 to 343.9 ps. The SRAM clock pins are taken off the clock nets before the tree
 (``flow/cts_macros.tcl``), because the builder otherwise gives them a macro tree of their own that clocks them apart from their drivers. After
-the tree, ``flow/cts_repair.tcl`` does five things before the constraints are read again and timing is repaired.
+the tree, ``flow/cts_repair.tcl`` does six things before the constraints are read again and timing is repaired.
 
 * A register clock net with a load over 55 ps of slew at the slow corner is split, the farther half of its loads
   getting a copy of the net's driver at their centre, fed from the driver's own inputs. In run 05 one key store leaf
@@ -294,7 +294,15 @@ the tree, ``flow/cts_repair.tcl`` does five things before the constraints are re
   half got a ``BUFx8`` below the driver, after the clock gates had been balanced, which clocked half of the
   ``key_builder.store[1]`` registers 36.6 ps later than the rest and 55.6 ps after the mean of the port registers at
   SS, past the port skew limit of 47 ps. The copy keeps the depth of tree that the builder balanced, and the split
-  now comes first, so the gates are moved on the registers' final clocks.
+  now comes first, so the gates are moved on the registers' final clocks. The 55 ps leave too little room: in run 16
+  ``key_builder.store[9]``'s leaf net read 50.8 ps on the estimate, was not split, and reached 71.7 ps at TT once
+  routed (design review C8, open).
+* A register left alone on a far net, fewer than four loads, gets a chain of ``BUFx8`` beside it from the nearest
+  tree net within 30 um that arrives before the clock's median, one buffer more until it is within half a buffer of
+  the median. In run 16 the ``hdr_ready`` register, placed at its west pin where every other register is behind a
+  clock gate, sat on a net 132 um long behind two wire buffers (144.6 ps of slew on the estimate). It now hangs five
+  buffers below ``delaynet_14_clk``, 16 um away, at 303.1 ps against a median of 307.9 ps. A single wire from the
+  nearest register net, 85 um away, read 95 ps of slew.
 * Clock gates are moved to better taps. The builder treats a gate as a sink carrying the delay of the tree below it
   and balances small gated branches coarsely. In run 04 a gate of 26 registers was tapped at a leaf and its registers
   were clocked 180 ps after the median. A gate whose registers miss the median of their clock by more than 12 ps is

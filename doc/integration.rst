@@ -58,18 +58,18 @@ Test
   ``test_mode`` high. Scan flops have no set or reset of their own, and ``test_mode`` routes ``rst_n`` straight to the
   core logic and ports, so capture controls the resets.
 * The chains invert (ASAP7 scan flops have only an inverted output). Chains 0 to 14 hold 972 or 973 flops, chain 15
-  holds 209 (run 15). Each chain is ordered on the clock tree, and its order is written to ``4_scan_chains.txt`` in
+  holds 209 (run 16). Each chain is ordered on the clock tree, and its order is written to ``4_scan_chains.txt`` in
   the build's results.
 
 Power
 =====
 
-* The block's own static drop is 1.56% on VDD and 1.87% on VSS with ideal supplies at its M9 pins (run 15,
-  ``signoff``), so the top may add up to 1.44% on VDD and 1.13% on VSS to stay within the specification's 3% per rail,
+* The block's own static drop is 1.68% on VDD and 1.76% on VSS with ideal supplies at its M9 pins (run 16,
+  ``signoff``), so the top may add up to 1.32% on VDD and 1.24% on VSS to stay within the specification's 3% per rail,
   since the drops add.
-* Power in functional mode is 111.7 mW at TT with the bench's sustained workload (run 15). The SRAMs take 97.9 mW of
+* Power in functional mode is 111.9 mW at TT with the bench's sustained workload (run 16). The SRAMs take 97.9 mW of
   it, an estimate from the specification's figures.
-* Power in shift mode is 19.6 mW at TT (run 15, ``make shift-power``), a vectorless estimate: every net toggles in
+* Power in shift mode is 19.7 mW at TT (run 16, ``make shift-power``), a vectorless estimate: every net toggles in
   half of the 100 MHz shift cycles, and the SRAMs count at their Liberty power only.
 
 Hand-off views
@@ -102,68 +102,61 @@ would otherwise count them twice, and every input is given a fixed 30 ps transit
 the top applies its own.
 
 ``write_timing_model`` gives late arcs only. The cells' input pins have a capacitance range, and the timer takes its
-high end for late paths and its low end for early ones, so a single arc puts an output's clock to output 6 to 11 ps
-later than the block's own early path at FF. A second session per corner therefore times the block on run-time copies
+high end for late paths and its low end for early ones, so a single arc put an output's clock to output 6 to 11 ps
+later than the block's own early path at FF (run 15). A second session per corner therefore times the block on run-time copies
 of the cell libraries with every range closed to its low end, and ``flow/merge_min_model.tcl`` takes the outputs' pin
 groups of that model into a copy of the corner's model, the min library. The inputs keep the model's setup and hold,
 since closing the ranges also makes the clock inside the block early, and hold at an input would then read 5 to 7 ps
-too easy.
+too easy (run 15).
 
-``make check-liberty`` times the flat routed block and its model under the same constraints, transition and load and
-holds them to 2 ps. On run 15's views the input setup and hold agree within 0.1 ps at every corner, and so do the
-maximum clock-to-output of ``hdr_ready`` and the ``axi_clk`` insertion; the maximum of the AXI4-Lite outputs agrees
-within 0.9 ps, but for the worst single port at SS (2.1 ps). Three differences stay, and the top must allow for them:
-
-* ``res_valid`` and ``res_status`` come out 3.7 to 6.5 ps later on the block than in the model. Their registers and
-  output buffers sit about 110 um west of their pins, and the model puts the top's load at the buffer, without the
-  wire. This breaks the plan's rule that every port is registered next to its pin and is open.
-* The models have no minimum clock-to-output, because the writer gives maximum arcs only. The block's minimum is 6.4
-  to 19.0 ps earlier than the model's single arc, so hold at the top's side of the outputs must be timed on the
-  routed netlist and SPEF, or with the minimum figures below.
-* The model's minimum ``clk`` insertion is the earliest clock pin with a check, which is an SRAM
-  (``window.sram_a`` at SS, ``tree[1].hi`` at TT and FF); the earliest register is 9.4 to 20.4 ps later.
+``make check-liberty`` times the flat routed block against its model and min library under the same constraints,
+transition and load and holds them to 2 ps. On run 16's views every input, output and insertion figure agrees within
+1.5 ps at every corner. The figures the top needs, from the routed block of run 16:
 
 .. list-table::
    :header-rows: 1
 
-   * - run 15, routed block, ps
+   * - run 16, routed block, ps
      - ss
      - tt
      - ff
-   * - ``res_*`` clock to output, max (``res_valid``)
-     - 534.9
-     - 406.0
-     - 337.7
-   * - ``res_*`` clock to output, min
-     - 376.2
-     - 292.4
-     - 247.1
+   * - ``res_*`` clock to output, max and min
+     - 495.0, 381.5
+     - 371.9, 299.8
+     - 305.8, 255.1
    * - ``hdr_ready`` clock to output, max and min
-     - 494.9, 473.6
-     - 379.4, 361.9
-     - 316.2, 300.1
+     - 433.8, 414.2
+     - 331.4, 317.4
+     - 275.6, 264.5
    * - ``s_axi_*`` clock to output, max and min
-     - 474.3, 396.4
-     - 348.9, 297.2
-     - 278.7, 239.8
+     - 515.0, 399.7
+     - 376.9, 301.1
+     - 298.4, 243.9
    * - ``hdr_*`` setup and hold slack
-     - 93.2, 78.8
-     - 197.3, 62.1
-     - 254.7, 51.1
-   * - ``clk`` register insertion, min to max
-     - 226.8 to 295.4
-     - 179.6 to 238.9
-     - 155.6 to 211.3
-   * - ``axi_clk`` register insertion, min to max
-     - 271.7 to 306.6
-     - 205.4 to 232.3
-     - 167.8 to 190.4
+     - 96.4, 87.3
+     - 191.2, 55.9
+     - 247.3, 35.7
+   * - ``clk`` register insertion, min, mean and max
+     - 222.7, 251.5, 300.2
+     - 176.8, 200.8, 249.8
+     - 152.8, 175.1, 225.7
+   * - ``axi_clk`` register insertion, min, mean and max
+     - 261.9, 281.9, 301.7
+     - 198.8, 214.4, 233.7
+     - 160.7, 176.4, 195.8
+
+The models' insertion figures are taken over every clock pin with a check, so their minimum ``clk`` insertion is an
+SRAM clock pin (``action_table.bank1``: 163.4, 134.4 and 119.1 ps). The top balances ``clk`` and ``axi_clk`` at the
+block's pins to the register means above, since the port budgets count from them. These figures have no OCV derate;
+the sign-off of the block applies 5%.
 
 The SRAMs have typical-only views, which are used at every corner. An arc that passes through an SRAM takes the SRAM's
 typical delay in all three models, so the ``.lib`` figures are estimates. ``scan_en`` and ``test_mode`` are held low in
 functional mode and have no arcs, and neither have ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which the block does
 not use. The models list ``VDD`` and ``VSS`` as inputs without arcs.
 
-The views and figures above were written with ``make views-only`` from run 15's final database (flow inputs of
-commit 5cf3a32, view scripts of commit 15310f8). Their sizes and checksums are in ``runs/15_views.rst``. ``make views``
-itself, with the flow run before it, has not been run.
+The views and figures above were written with ``make views-only`` from run 16's final database (flow inputs of
+commit 75cf804, view scripts of the same commit). Their sizes and checksums are in ``runs/16_views.rst``. Run 16 is
+not signed off: one key store clock net breaks the clock slew limit at TT, and one action SRAM is clocked earlier than
+the clock check allows (``runs/16_port_registers.rst``). ``make views`` itself, with the flow run before it, has not
+been run.

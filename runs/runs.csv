@@ -42,3 +42,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 15,5cf3a32,route,-26.5,,4.5,0,0,,global route overflow 0 and setup +14.8 ps on its estimate; detailed route 0 violations in 81.6 min (8 threads; peak 37.2 GB); routed block: 4 setup endpoints at the tree[0] SRAMs; 95 slew pins
 15,5cf3a32,eco,8.8,,8.1,,0,,repair after routing: 4 SRAM buffers moved (landed -6.0 to +11.3 ps from prediction); 215 split buffers; 106 hold cells; reroute 0 violations in 73.6 min (peak 39.2 GB)
 15,15310f8,final,8.8,0,8.1,,0,13418,sign-off (SS setup; FF hold): no cell swapped to SLVT; port skew 24.4 ps; SIGNOFF PASS; own checks pass (clk 262.0 to 315.5 ps; skew 53.5 ps; SRAMs 11.2 to 45.7 ps before their drivers); make signoff passed; 7082 hold cells
+16a,68ccb9b,place,,,,,,,port cells moved onto their pins when one lay beyond the 30 um reach (161 ports; 521 cells); check-floorplan failed: s_axi_rdata[5] register nudged from 29.0 to 30.3 um by legalization; stopped
+16b,a10e0f5,place,,,,,,,ports moved at half the reach; check-floorplan failed: the register shared by s_axi_awready and s_axi_wready went to one pin and ended 37.8 um from the other; stopped
+16c,f7ac7ee,cts,0,0,8.1,,,,shared cells to the mean of their pins; all 667 registered ports within 27.0 um; tree stage left the hdr_ready register alone on a 132 um net behind two wire buffers (clock slew 144.6 ps on the estimate); stopped in global route
+16,75cf804,cts,0,0,8.7,,,,start from run 16c's placed block; lone register on 5 BUFx8 below delaynet_14_clk (303.1 ps against a median of 307.9 ps); worst register clock slew 54.3 ps on the estimate; 6543 hold cells
+16,75cf804,route,-3.2,,2.1,0,0,,global route overflow 0 and setup +15.1 ps on its estimate; detailed route 0 violations in 79.2 min (8 threads; peak 37.6 GB); routed block: 1 setup endpoint; 14 slew pins
+16,75cf804,eco,11.4,,7.3,,0,,repair after routing: 6 SRAM buffers moved (landed -3.0 to +15.4 ps from prediction); action_table.bank1 left 77.3 ps early (no free tap within 100 um); 199 split buffers; reroute 0 violations in 80.7 min (peak 39.1 GB)
+16,75cf804,final,11.4,0,7.3,,0,13393,sign-off (SS setup; FF hold): port skew 40.4 ps; clock slew 71.7 ps at TT on 9 registers of key_builder.store[9] (limit 60); SIGNOFF FAIL (clocks); check_clocks fails (bank1 73.6 ps before its driver; limit 60); other own checks pass; 6773 hold cells; check-liberty passes on its views

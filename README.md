@@ -8,35 +8,39 @@ action with the packet's handle. It sustains one packet every two cycles at 1.06
 counters are reached over AXI4-Lite. The block is laid out flat in ASAP7 with OpenROAD-flow-scripts and 20 SRAM
 macros.
 
-![floorplan, run 15](doc/floorplan.png)
+![floorplan, run 16](doc/floorplan.png)
 
-*Floorplan of the routed block of run 15, drawn by `scripts/floorplan_picture.py` from the final DEF: SRAMs by unit,
-standard-cell density in grey, pin groups on the edges. The routed picture is `runs/15_routed_layout.png`.*
+*Floorplan of the routed block of run 16, drawn by `scripts/floorplan_picture.py` from the final DEF: SRAMs by unit,
+standard-cell density in grey, pin groups on the edges. The routed picture is `runs/16_routed_layout.png`.*
 
 ## Targets
 
-Figures come from run 15 (flow inputs of commit 5cf3a32, sign-off at commit 15310f8), a `make signoff` that started at
-the clock tree stage on run 14's placed block, which `make signoff` had built from an empty folder, unless another
-source is named. Run 15 is **signed off**: `signoff` gives SIGNOFF PASS and every one of the project's own scripts
-passes (`make signoff: passed`). Figures that involve the SRAMs rest on their typical-only views and are estimates.
+Figures come from run 16 (flow inputs of commit 75cf804), a `make signoff` that started at placement on run 15's
+synthesized and floorplanned block, unless another source is named. Run 16 is **not signed off**: `signoff` fails on
+the clock slew of one key store clock net at TT, and the project's clock check fails on one action SRAM clocked
+73.6 ps before its drivers. Both are listed in `signoff/pending`. Run 15 (flow inputs of 5cf3a32, sign-off at
+15310f8) gave SIGNOFF PASS, but with the result and ready registers far from their pins, which run 16 corrects.
+Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS +8.8 ps at SS (an SRAM address path, an estimate); +141.6 ps at TT, +207.3 ps at FF | run 15 |
-| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 15 |
-| hold | 8 ps uncertainty, SS and FF | +8.1 ps at FF, +16.9 ps at TT, +27.5 ps at SS; SRAM inputs +14.9 ps or more at FF | run 15 |
-| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers | `clk` 262.0 to 315.5 ps, skew 53.5 ps; `axi_clk` 281.0 to 303.2 ps, skew 22.2 ps; SRAMs 11.2 to 45.7 ps before their drivers | run 15 |
-| port skew | 47 ps for `clk` (sign-off) | 24.4 ps at SS | run 15 |
-| data slew, clock slew | Liberty limit 320 ps; 60 ps clock (sign-off) | 251.8 ps at FF; 48.2 ps at TT | run 15 |
+| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS +11.4 ps at SS (an SRAM address path, an estimate); +144.1 ps at TT, +210.0 ps at FF | run 16 |
+| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 16 |
+| hold | 8 ps uncertainty, SS and FF | +7.3 ps at FF, +16.7 ps at TT, +28.7 ps at SS | run 16 |
+| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers or more than 60 ps before | `clk` 258.9 to 319.9 ps, skew 61.0 ps; `axi_clk` 272.2 to 298.6 ps, skew 26.5 ps; **fails**: `action_table.bank1` 73.6 ps before its drivers | run 16 |
+| port skew | 47 ps for `clk` (sign-off) | 40.4 ps at SS | run 16 |
+| data slew, clock slew | Liberty limit 320 ps; 60 ps clock (sign-off) | data within the limit; clock **71.7 ps at TT on 9 registers** of `key_builder.store[9]` | run 16 |
+| ports registered at their pins | plan: every port registered next to its pin | every registered port within 27.0 um of its pin (own check, 30 um) | run 16 |
 | throughput | at most 2.0 cycles per packet | 2.000 | bench `+test=workload` |
 | key to action | at most 20 cycles | 18 | bench `+test=workload` |
-| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,118 cells at synthesis, 87,922 placed, 20 macros | run 15 |
-| outline | 336.96 x 168.48 um, fixed at RTL freeze | 56,771 um2 | run 15 |
-| SLVT share | at most 35% of cells | 5.2% routed (own check) | run 15 |
+| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,118 cells at synthesis, 87,656 routed, 20 macros | run 16 |
+| outline | 336.96 x 168.48 um, fixed at RTL freeze | 56,771 um2 | run 16 |
+| SLVT share | at most 35% of cells | 5.4% routed (own check) | run 16 |
 | starting utilization | 48% | 48.3% of 336.96 x 168.48 um | run 01c |
-| static IR drop | at most 3% per rail | 1.56% VDD, 1.87% VSS | run 15 |
-| DRC and LVS | no class of error beyond a stock block's | both pass | run 15 |
-| sign-off | SIGNOFF PASS at every check | SIGNOFF PASS: 27 checks pass, none fails (lock, frozen, antenna, rebuilt, levels, faults and record not applicable) | run 15 |
+| static IR drop | at most 3% per rail | 1.68% VDD, 1.76% VSS | run 16 |
+| DRC and LVS | no class of error beyond a stock block's | both pass | run 16 |
+| sign-off | SIGNOFF PASS at every check | SIGNOFF FAIL: 26 checks pass, clocks fails (clock slew) | run 16 |
+| timing models | own check: each model and min library within 2 ps of the flat block | within 1.5 ps at SS, TT and FF | run 16 views |
 | coverage | 90% of lines and branches, in CI from RTL freeze | 100% lines, 99.3% branches; mutants 28 of 30 and 20 of 20 | `make bench` |
 
 ## Using it
@@ -75,20 +79,18 @@ RTL freeze: the RTL in `rtl/` is frozen as of commit 207aa50, its last change. T
 review or a failing test, and coverage runs in CI.
 
 Closed: specification and review table, RTL at full size, reference model and testbench (all twelve runs pass),
-constraints for `func` and `shift`, floorplan, power grid, scan chains (ordered again on the clock tree), placement,
-clock trees with clock gate and SRAM taps, routing and GDS, repair after routing, final SLVT swaps. Run 14 rebuilt
-every stage from an empty build folder; run 15 rebuilt every stage from the clock tree on, with the SRAM taps and the
-slew split of design review C5 and C6, and gave SIGNOFF PASS with every own script passing. The block is signed off;
-the commits after 15310f8 change only documents and records.
+constraints for `func` and `shift`, floorplan, power grid, scan chains (ordered again on the clock tree), placement
+with every port register at its pin, clock trees with clock gate and SRAM taps, routing and GDS, repair after routing,
+final SLVT swaps, and timing models with min libraries that agree with the flat block. Run 16 rebuilt every stage from
+placement on.
 
-Open, in `signoff/pending` and the design review (H2): the timing models' result outputs read 3.7 to 6.5 ps early,
-because the `res_valid` and `res_status` registers sit about 110 um from their pins (a placement change), and the
-models have no minimum clock-to-output arcs. `signoff run --release` passes on run 15's build, but release 1.0 has
-not been made, since `check-liberty` is open and those registers break the plan's rule that every port is registered
-next to its pin. Most of
-the 4,693 hold cells on scan inputs stay too (design review C1), since the repair has one margin for every input.
+Open, in `signoff/pending` and the design review: the clock slew of `key_builder.store[9]`'s leaf net (C8), which the
+tree stage did not split because its slew on the placement estimate was 50.8 ps, under the 55 ps at which it splits,
+and `action_table.bank1` clocked 73.6 ps before its drivers (C9). Most of the 4,458 hold cells on scan inputs stay too
+(C1), since the repair has one margin for every input. Release 1.0 has not been made, since the block at the head is
+not signed off.
 
 Hand-off views (`make views`, or `make views-only` on a routed database): GDS, routed netlist, SPEF, the abstract LEF
 (M1 to M7 obstructed except the top's M7 tracks, checked by `make check-abstract`), Liberty models at SS, TT and FF
-(compared with the flat block by `make check-liberty`), the SDC of each mode and the pin order. The integration notes
-are in `doc/integration.rst`.
+with a min library for each (compared with the flat block by `make check-liberty`), the SDC of each mode and the pin
+order. The integration notes are in `doc/integration.rst`, and run 16's views are listed in `runs/16_views.rst`.
