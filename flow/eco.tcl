@@ -35,11 +35,23 @@ source [file dirname $::env(ACL_FLOW_SDC)]/eco_split.tcl
 set dirty [report_state "routed"]
 eco_taps::report_srams "routed"
 set late [eco_taps::late_srams]
+
+# Register clock nets over 45 ps of slew, split below
+set slow_clock_nets {}
+foreach pin [all_registers -clock_pins] {
+  if { [get_property $pin slew_max_rise] > 45.0 } {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set slew [get_property $pin slew_max_rise]
+    if { ![dict exists $slow_clock_nets [$net getName]] || [lindex [dict get $slow_clock_nets [$net getName]] 1] < $slew } {
+      dict set slow_clock_nets [$net getName] [list $net $slew]
+    }
+  }
+}
 # extract_parasitics drops the router's patch shapes from the wires in
 # memory, and run 07 lost thousands of them that way (corner spacing and via
 # enclosure at sign-off). So a kept database is copied as a file, and a
 # repaired one is written before it is extracted again.
-if { !$dirty && [llength $late] == 0 } {
+if { !$dirty && [llength $late] == 0 && [dict size $slow_clock_nets] == 0 } {
   utl::info FLW 792 "nothing to repair, the routed database is kept"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   file copy -force $spef $::env(RESULTS_DIR)/5_4_eco.spef
@@ -76,6 +88,69 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 utl::info FLW 800 "[eco_taps::retap_late_srams $late] SRAM clock buffers moved to other taps"
+utl::info FLW 831 "[eco_taps::delay_early_srams $late] SRAM clock buffers delayed by a chain"
+
+# CLOCK SLEW ON THE ROUTED TREE
+# The tree stage splits a register clock net on the placement estimate, and
+# the routed wire can come out much slower. In run 16 the leaf net of
+# key_builder.store[9] read 50.8 ps there, under the tree stage's 55 ps, and
+# 71.7 ps at sign-off (TT), over the limit of 60. Its BUFx16f stood 26 um from
+# the centre of its 13 registers, which spread 26 um further. So each routed
+# register clock net with more than 45 ps of slew at SS is split in two
+# across the longer side of its loads' box, and the driver and a copy of it
+# fed from the same net each go to the centre of one half. Both halves keep
+# the depth of tree that the builder balanced. On run 16's final block SS read
+# 2 to 6% above TT on these pins, and the reroute that follows moves every
+# clock wire: that net read 65.1 ps at SS before it and 73.2 ps after it.
+set clock_splits 0
+dict for { name entry } $slow_clock_nets {
+  lassign $entry net slew
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] < 2 } {
+    utl::warn FLW 832 [format "%s: %.1f ps of clock slew, no driver or fewer than two loads, left" $name $slew]
+    continue
+  }
+  set original [$driver getInst]
+  set halves [eco_groups $loads [expr { ([llength $loads] + 1) / 2 }]]
+  incr clock_splits
+  set copy [odb::dbInst_create $block [$original getMaster] clock_eco_buffer_$clock_splits]
+  foreach iterm [$original getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set split_net [odb::dbNet_create $block clock_eco_net_$clock_splits]
+  $split_net setSigType CLOCK
+  [$copy findITerm [[$driver getMTerm] getName]] connect $split_net
+  foreach load [lindex $halves 1] {
+    $load disconnect
+    $load connect $split_net
+  }
+  foreach cell [list $original $copy] half $halves {
+    set sum_x 0
+    set sum_y 0
+    foreach load $half {
+      lassign [eco_centre $load] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set width [[$cell getMaster] getWidth]
+    set height [[$cell getMaster] getHeight]
+    $cell setLocation [expr { $sum_x / [llength $half] - $width / 2 }] [expr { $sum_y / [llength $half] - $height / 2 }]
+    $cell setPlacementStatus PLACED
+  }
+  utl::info FLW 833 [format "%s: %.1f ps of clock slew on %d loads, %d moved to a copy of %s (%s)" \
+    $name $slew [llength $loads] [llength [lindex $halves 1]] [$original getName] [[$original getMaster] getName]]
+}
+utl::info FLW 834 "$clock_splits register clock nets split for slew"
 # From here the resizer estimates the wire of each net that it changes from
 # the placement, and the other nets keep their extracted parasitics; run 08
 # timed the changed nets with no wire at all. The source is set without
@@ -186,5 +261,10 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 report_state "repaired"
+set worst_clock_slew 0.0
+foreach pin [all_registers -clock_pins] {
+  set worst_clock_slew [expr { max($worst_clock_slew, [get_property $pin slew_max_rise]) }]
+}
+utl::info FLW 835 [format "repaired: worst register clock slew %.1f ps" $worst_clock_slew]
 eco_taps::report_srams "repaired"
 eco_taps::report_predictions

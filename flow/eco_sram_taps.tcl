@@ -47,6 +47,8 @@ namespace eval eco_taps {
   variable move_below 15.0
   variable move_above 50.0
   variable ps_per_um_cost 0.25
+  variable delay_master BUFx8_ASAP7_75t_SL
+  variable delay_limit 8
 }
 
 proc eco_taps::arrival { iterm } {
@@ -239,6 +241,68 @@ proc eco_taps::retap_late_srams { names } {
       $distance [expr { $predicted - $earliest }]]
   }
   return $moved
+}
+
+# An SRAM still clocked more than move_above before its earliest driver after
+# the moves gets a chain of buffers in front of its clock buffer, one more for
+# as long as it would still be clocked more than half a buffer before the aim.
+# No tap served action_table.bank1 at the east end in run 16: it was clocked
+# 77.3 ps before its drivers on the routed block and 73.6 ps at sign-off,
+# where the clock check allows 60. The chain also gives its address inputs the
+# setup margin that they lacked (+11.4 ps at SS, the block's worst). The
+# chain's new nets have no wire in this session, and its buffers stand beside
+# the clock buffer until legalization. An SRAM moved to another tap is left
+# out, since its new stub has no wire here either and it reads early: in a
+# trial on run 16's routed block, tree[0].lo and window.sram_b read 51 ps
+# early once moved, against predictions of 35 and 38 ps.
+proc eco_taps::delay_early_srams { names } {
+  variable aim_before
+  variable move_above
+  variable delay_master
+  variable delay_limit
+  variable predictions
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $delay_master]
+  set delayed 0
+  foreach name $names {
+    if { [dict exists $predictions $name] } {
+      continue
+    }
+    set sram [$block findInst $name]
+    set clock_pin [$sram findITerm clk]
+    set earliest [earliest_driver $sram]
+    set start [expr { [arrival $clock_pin] - $earliest }]
+    if { -$start <= $move_above } {
+      continue
+    }
+    set buffer [$block findInst ${name}_clock_buffer]
+    set input [$buffer findITerm A]
+    lassign [centre $input] x y
+    set feed [$input getNet]
+    set chain 0
+    while { $chain < $delay_limit } {
+      set delay [odb::dbInst_create $block $master ${name}_clock_delay_$chain]
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect $feed
+      set feed [odb::dbNet_create $block ${name}_clock_delay_net_$chain]
+      $feed setSigType CLOCK
+      [$delay findITerm Y] connect $feed
+      $input disconnect
+      $input connect $feed
+      incr chain
+      set offset [expr { [arrival $clock_pin] - $earliest }]
+      set step [expr { ($offset - $start) / $chain }]
+      if { -$offset < $aim_before + $step / 2 } {
+        break
+      }
+    }
+    incr delayed
+    dict set predictions $name $offset
+    utl::info FLW 830 [format "%s clocked %+.1f ps from its earliest driver (%.1f ps): %d %s in front of its clock buffer, now %+.1f ps" \
+      $name $start $earliest $chain $delay_master $offset]
+  }
+  return $delayed
 }
 
 # Predicted against landed offset of each SRAM that was moved, read after the
