@@ -49,10 +49,11 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/place.mk flow/port_registers.tcl fl
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts.mk flow/set_rc.tcl flow/cts_macros.tcl flow/cts_repair.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/route.mk
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_sram_taps.tcl flow/eco_split.tcl
-FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_figures.tcl flow/final_vt.tcl
+TRIM_INPUTS = $(FLOW_STAMPS)/eco flow/eco_trim.tcl flow/eco_sram_taps.tcl
+FINAL_INPUTS = $(FLOW_STAMPS)/trim flow/final_figures.tcl flow/final_vt.tcl
 
 # STAGES
-.PHONY: synth floorplan place cts route eco final
+.PHONY: synth floorplan place cts route eco trim final
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
@@ -72,16 +73,24 @@ route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),do-route,$(ORFS_HOLD))
 
 # Repair on the extracted parasitics of the routed block, written back as
-# 5_route.odb for the final stage. It reads the router's own 5_3_fillcell.odb,
-# so it can run again without routing again.
+# 5_route.odb and kept as 5_4_eco.odb for the trim. It reads the router's own
+# 5_3_fillcell.odb, so it can run again without routing again.
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  && grep -q 'FLW-079[23]' $(FLOW_LOGS)/5_4_eco.log,$(ORFS_HOLD))
+	  && grep -q 'FLW-079[23]' $(FLOW_LOGS)/5_4_eco.log \
+	  && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco.odb,$(ORFS_HOLD))
+
+# SRAM delay chains read again on the rerouted block (flow/eco_trim.tcl). It
+# reads 5_4_eco.odb and writes 5_route.odb, so it can run again alone.
+trim: eco
+	@test -f $(FLOW_RESULTS)/5_4_eco.odb || { echo "trim: $(FLOW_RESULTS)/5_4_eco.odb is missing, run the eco stage"; exit 1; }
+	$(call run_stage,trim,$(TRIM_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_5_trim \
+	  && grep -q 'FLW-083[89]' $(FLOW_LOGS)/5_5_trim.log,$(ORFS_HOLD))
 
 # The final stage swaps LVT cells to SLVT where setup or slew still misses
 # (flow/final_vt.tcl, before the final report writes 6_final.*). The hook is
 # given here, since the other stages' configuration files are their inputs.
-final: eco
+final: trim
 	$(call run_stage,final,$(FINAL_INPUTS),do-final do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_vt.tcl,$(ORFS_HOLD))
 
 # OWN CHECKS
