@@ -393,6 +393,20 @@ because ``extract_parasitics`` drops the router's patch shapes from the wires in
 after that extraction and lost thousands of them (corner spacing and V1 enclosure at sign-off). The stage reads
 ``5_3_fillcell.odb``, so it can run again without routing again.
 
+Two more clock repairs come after the SRAM moves and before the repair of slew and timing. An SRAM still clocked more
+than 50 ps before its earliest driver, because no free tap predicted 10 to 40 ps, gets a chain of ``BUFx8`` in front of
+its clock buffer, one more for as long as it would still be clocked more than half a buffer before the 20 ps aim. In
+run 16, ``action_table.bank1`` at the east end found no tap within 100 um, stayed 77.3 ps early and read 73.6 ps at
+sign-off, past the clock check's 60 ps. Its address inputs held the block's worst setup path (+11.4 ps at SS), which
+a later clock also relieves. An SRAM moved to another tap is left out, since its new stub has no wire in the session
+and it reads too early: in a trial session on run 16's routed block, ``tree[0].lo`` and ``window.sram_b`` read 51 ps
+early once moved, against predictions of 35 and 38 ps. Then every register clock net with more than 45 ps of slew at
+SS is split in two across the longer side of its loads' box, and the driver and a copy of it, fed from the same net,
+go to the centres of the halves. The tree stage splits at 55 ps on the placement estimate, and in run 16
+``key_builder.store[9]``'s leaf net read 50.8 ps there, 77.8 ps at SS on the routed block and 71.7 ps at TT at
+sign-off, where the limit is 60 ps. Its ``BUFx16f`` stood 26 um from the centre of its 13 registers. On run 16's final
+block SS read 2 to 6% above TT on these pins.
+
 The reroute gives new parasitics, which the stage does not repair again, since one more reroute takes about 100
 minutes. The final stage therefore times the filled block once more before its report (``flow/final_vt.tcl``,
 ``PRE_FINAL_REPORT_TCL``), on the SPEF that the repair stage extracted from the same wires, and, where setup misses
