@@ -27,8 +27,6 @@ eco_taps::report_srams "repaired"
 # earliest driver loses buffers from the clock buffer's end of its chain, as
 # many as bring it nearest to 20 ps before, within 10 to 40 ps. A buffer's
 # share is its own delay from input to output, with the wire ahead of it.
-# Only the net that the next buffer now joins is routed again, so the rest of
-# the block keeps its wires and its sign-off figures.
 set touched {}
 set incremental 0
 dict for { name offset } [eco_taps::sram_offsets] {
@@ -68,6 +66,7 @@ dict for { name offset } [eco_taps::sram_offsets] {
   set keep [lindex $chain end-$best_count]
   set feed [[$keep findITerm Y] getNet]
   if { !$incremental } {
+    remove_fillers
     global_route -start_incremental
     set incremental 1
   }
@@ -90,14 +89,17 @@ if { [dict size $touched] == 0 } {
   exit
 }
 
-# ROUTE THE JOINED NETS
-# Their wires are destroyed, and the router keeps every other net's.
-dict for { name net } $touched {
-  if { [$net getWire] ne "NULL" } {
+# ROUTE AGAIN
+# Every signal wire is destroyed and routed again on the guides, as in the
+# repair stage. Routing only the joined net failed: with every other net's
+# wires kept, the router of run 17's first trim laid the nets over their own
+# wires (1,516,320 violations at 30% of its first pass) and was stopped.
+global_route -end_incremental
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_trim_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -108,6 +110,10 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
+if { [check_antennas -report_file $::env(REPORTS_DIR)/5_5_trim_antennas.log] } {
+  repair_antennas
+  detailed_route {*}$route_args
+}
 if { ![design_is_routed] } {
   error "the trim left unrouted nets"
 }
