@@ -195,7 +195,8 @@ that measured them.
        for 13.9 mm more chain wire (24.7 to 38.6 mm). The rest comes from the margin, and stays open: a repair margin
        for scan inputs apart from functional inputs would remove most of it, and the resizer has one margin for all.
      - run 14: 7,480 hold cells against 9,994, 4,599 of them on scan inputs against 7,196; run 15: 7,082, 4,693 on
-       scan inputs; run 16: 6,773, 4,458 on scan inputs
+       scan inputs; run 16: 6,773, 4,458 on scan inputs; run 17:
+       6,778 (not counted by input)
    * - C2
      - ``tree[3].hi`` was clocked 18 ps later than the repair after routing predicted, in runs 12 and 13, and ended
        0.9 ps before its earliest driver
@@ -275,18 +276,23 @@ that measured them.
        ``BUFx16f`` sits 25 to 35 um from its 13 registers
      - serious
      - The tree stage splits a register clock net whose slew on the placement estimate exceeds 55 ps. This net read
-       50.8 ps at SS there and came out 41% higher once routed, while run 15 split ``store[1]``'s net of the same shape
-       and met the limit at 48.2 ps. Open: the split needs a lower threshold on the estimate, or a split on the routed
-       block in the repair after routing, which reroutes every signal wire anyway
-     - open, in ``signoff/pending``
+       50.8 ps at SS there and 77.8 ps at SS once routed. The repair after routing now splits every register clock net
+       over 45 ps at SS on the extracted block in two, with the driver and a copy of it at the centres of the halves,
+       ahead of its reroute. Run 17 split five such nets (47.5 to 77.8 ps), and the worst register clock slew after the
+       reroute was 43.1 ps at SS
+     - run 17: clock slew 40.3 ps at TT at sign-off, both modes pass
    * - C9
      - run 16: ``action_table.bank1`` is clocked 73.6 ps before its earliest driving register, against the clock
        check's 60 ps
      - minor
      - The tree stage left it 67 ps early, and the repair after routing found no free tap within 100 um that predicts
-       10 to 40 ps before its drivers. Its inputs meet setup (the worst setup path of run 16, +11.4 ps, ends on it).
-       Open: a wider search in the repair, or a later tap at the tree stage
-     - open, in ``signoff/pending``
+       10 to 40 ps before its drivers. The repair now puts a chain of ``BUFx8`` in front of such an SRAM's clock buffer.
+       Timed without wire in the session, run 17's four buffers were predicted to bring it to 14.1 ps early, and it
+       landed 4.3 ps after its driver, since each buffer cost 20.5 ps once routed against 15.8 ps. A trim stage after
+       the repair reads the chain again on the extracted block and takes buffers off where the SRAM landed less than
+       10 ps early; it removed one, predicted 16.2 ps early, and the SRAM landed 16.4 ps early
+     - run 17: clock check passes, ``action_table.bank1`` 15.6 ps before its earliest driver, every SRAM 6.0 to
+       47.3 ps before
    * - H1
      - the LEF gave the exact shapes of every layer, so a top router saw every free track of M1 to M7 over the block;
        read on run 13's LEF, its merged obstructions blocked 362 of the top's M7 tracks and covered 744 pin shapes

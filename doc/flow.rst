@@ -38,8 +38,11 @@ paths relative to it. The work folder is ``build/flow``.
      - ``5_route.odb``
      - global route with repair, detailed route, filler cells
    * - ``make eco``
+     - ``5_route.odb`` (rewritten), ``5_4_eco.odb``
+     - clock and timing repair on the extracted routed block, every signal net routed again
+   * - ``make trim``
      - ``5_route.odb`` (rewritten)
-     - repair on the extracted routed block, changed nets routed again
+     - SRAM delay chains shortened where they landed late, every signal net routed again
    * - ``make final``
      - ``6_final.odb``, ``6_final.gds``, ``6_final.spef``
      - metal fill, final report, GDS
@@ -406,6 +409,15 @@ go to the centres of the halves. The tree stage splits at 55 ps on the placement
 ``key_builder.store[9]``'s leaf net read 50.8 ps there, 77.8 ps at SS on the routed block and 71.7 ps at TT at
 sign-off, where the limit is 60 ps. Its ``BUFx16f`` stood 26 um from the centre of its 13 registers. On run 16's final
 block SS read 2 to 6% above TT on these pins.
+
+The delay chain is timed without wire, and in run 17 ``action_table.bank1``'s four buffers cost 20.5 ps each once
+routed against 15.8 ps in the session, so it landed 4.5 ps after its earliest driver where 14.1 ps before was
+predicted. ``make trim`` (``flow/eco_trim.tcl``) therefore reads the repaired block again, extracted, and takes
+buffers off the clock buffer's end of a chain whose SRAM is clocked less than 10 ps before its earliest driver, as many
+as bring it nearest to 20 ps before on the chain's extracted delays. It then routes every signal net again on the
+guides, as the repair does. Routing only the net that the clock buffer joined, with every other wire kept, failed as
+in run 04: the router laid the kept nets over their own wires (1,516,320 violations at 30% of its first pass). Where
+no chain needs a change the repaired database is kept.
 
 The reroute gives new parasitics, which the stage does not repair again, since one more reroute takes about 100
 minutes. The final stage therefore times the filled block once more before its report (``flow/final_vt.tcl``,
