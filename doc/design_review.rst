@@ -278,7 +278,7 @@ that measured them.
      - The tree stage splits a register clock net whose slew on the placement estimate exceeds 55 ps. This net read
        50.8 ps at SS there and 77.8 ps at SS once routed. The repair after routing now splits every register clock net
        over 45 ps at SS on the extracted block in two, with the driver and a copy of it at the centres of the halves,
-       ahead of its reroute. Run 17 split five such nets (47.5 to 77.8 ps), and the worst register clock slew after the
+       ahead of its reroute. Run 17 split five such nets (48.1 to 77.8 ps), and the worst register clock slew after the
        reroute was 43.1 ps at SS
      - run 17: clock slew 40.3 ps at TT at sign-off, both modes pass
    * - C9
@@ -288,7 +288,7 @@ that measured them.
      - The tree stage left it 67 ps early, and the repair after routing found no free tap within 100 um that predicts
        10 to 40 ps before its drivers. The repair now puts a chain of ``BUFx8`` in front of such an SRAM's clock buffer.
        Timed without wire in the session, run 17's four buffers were predicted to bring it to 14.1 ps early, and it
-       landed 4.3 ps after its driver, since each buffer cost 20.5 ps once routed against 15.8 ps. A trim stage after
+       landed 4.3 ps after its driver: routed, the chain cost 20.5 ps a buffer on average against 15.8 ps. A trim stage after
        the repair reads the chain again on the extracted block and takes buffers off where the SRAM landed less than
        10 ps early; it removed one, predicted 16.2 ps early, and the SRAM landed 16.4 ps early
      - run 17: clock check passes, ``action_table.bank1`` 15.6 ps before its earliest driver, every SRAM 6.0 to

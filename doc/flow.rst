@@ -410,8 +410,8 @@ go to the centres of the halves. The tree stage splits at 55 ps on the placement
 sign-off, where the limit is 60 ps. Its ``BUFx16f`` stood 26 um from the centre of its 13 registers. On run 16's final
 block SS read 2 to 6% above TT on these pins.
 
-The delay chain is timed without wire, and in run 17 ``action_table.bank1``'s four buffers cost 20.5 ps each once
-routed against 15.8 ps in the session, so it landed 4.5 ps after its earliest driver where 14.1 ps before was
+The delay chain is timed without wire, and in run 17 ``action_table.bank1``'s four buffers cost 20.5 ps a buffer on
+average once routed, against 15.8 ps in the session, so it landed 4.5 ps after its earliest driver where 14.1 ps before was
 predicted. ``make trim`` (``flow/eco_trim.tcl``) therefore reads the repaired block again, extracted, and takes
 buffers off the clock buffer's end of a chain whose SRAM is clocked less than 10 ps before its earliest driver, as many
 as bring it nearest to 20 ps before on the chain's extracted delays. It then routes every signal net again on the

@@ -58,18 +58,18 @@ Test
   ``test_mode`` high. Scan flops have no set or reset of their own, and ``test_mode`` routes ``rst_n`` straight to the
   core logic and ports, so capture controls the resets.
 * The chains invert (ASAP7 scan flops have only an inverted output). Chains 0 to 14 hold 972 or 973 flops, chain 15
-  holds 209 (run 16). Each chain is ordered on the clock tree, and its order is written to ``4_scan_chains.txt`` in
+  holds 209 (run 17). Each chain is ordered on the clock tree, and its order is written to ``4_scan_chains.txt`` in
   the build's results.
 
 Power
 =====
 
-* The block's own static drop is 1.68% on VDD and 1.76% on VSS with ideal supplies at its M9 pins (run 16,
+* The block's own static drop is 1.68% on VDD and 1.76% on VSS with ideal supplies at its M9 pins (run 17,
   ``signoff``), so the top may add up to 1.32% on VDD and 1.24% on VSS to stay within the specification's 3% per rail,
   since the drops add.
-* Power in functional mode is 111.9 mW at TT with the bench's sustained workload (run 16). The SRAMs take 97.9 mW of
+* Power in functional mode is 111.9 mW at TT with the bench's sustained workload (run 17). The SRAMs take 97.9 mW of
   it, an estimate from the specification's figures.
-* Power in shift mode is 19.7 mW at TT (run 16, ``make shift-power``), a vectorless estimate: every net toggles in
+* Power in shift mode is 19.7 mW at TT (run 17, ``make shift-power``), a vectorless estimate: every net toggles in
   half of the 100 MHz shift cycles, and the SRAMs count at their Liberty power only.
 
 Hand-off views
@@ -110,43 +110,43 @@ since closing the ranges also makes the clock inside the block early, and hold a
 too easy (run 15).
 
 ``make check-liberty`` times the flat routed block against its model and min library under the same constraints,
-transition and load and holds them to 2 ps. On run 16's views every input, output and insertion figure agrees within
-1.5 ps at every corner. The figures the top needs, from the routed block of run 16:
+transition and load and holds them to 2 ps. On run 17's views every input, output and insertion figure agrees within
+1.5 ps at every corner. The figures the top needs, from the routed block of run 17:
 
 .. list-table::
    :header-rows: 1
 
-   * - run 16, routed block, ps
+   * - run 17, routed block, ps
      - ss
      - tt
      - ff
    * - ``res_*`` clock to output, max and min
-     - 495.0, 381.5
-     - 371.9, 299.8
-     - 305.8, 255.1
+     - 494.2, 380.4
+     - 371.0, 298.7
+     - 304.8, 254.1
    * - ``hdr_ready`` clock to output, max and min
-     - 433.8, 414.2
-     - 331.4, 317.4
-     - 275.6, 264.5
+     - 434.0, 414.5
+     - 331.8, 317.7
+     - 276.1, 265.0
    * - ``s_axi_*`` clock to output, max and min
-     - 515.0, 399.7
-     - 376.9, 301.1
-     - 298.4, 243.9
+     - 512.7, 399.5
+     - 375.1, 300.9
+     - 297.0, 243.7
    * - ``hdr_*`` setup and hold slack
-     - 96.4, 87.3
-     - 191.2, 55.9
-     - 247.3, 35.7
+     - 98.5, 85.6
+     - 192.5, 54.3
+     - 249.2, 35.1
    * - ``clk`` register insertion, min, mean and max
-     - 222.7, 251.5, 300.2
-     - 176.8, 200.8, 249.8
-     - 152.8, 175.1, 225.7
+     - 223.5, 252.1, 300.4
+     - 177.5, 201.2, 250.2
+     - 153.4, 175.5, 226.3
    * - ``axi_clk`` register insertion, min, mean and max
-     - 261.9, 281.9, 301.7
-     - 198.8, 214.4, 233.7
-     - 160.7, 176.4, 195.8
+     - 261.9, 282.1, 302.0
+     - 198.8, 214.6, 233.9
+     - 161.6, 176.6, 196.0
 
 The models' insertion figures are taken over every clock pin with a check, so their minimum ``clk`` insertion is an
-SRAM clock pin (``action_table.bank1``: 163.4, 134.4 and 119.1 ps). The top balances ``clk`` and ``axi_clk`` at the
+SRAM clock pin (``tree[4].hi``: 203.9, 164.3 and 143.9 ps). The top balances ``clk`` and ``axi_clk`` at the
 block's pins to the register means above, since the port budgets count from them. These figures have no OCV derate;
 the sign-off of the block applies 5%.
 
@@ -155,8 +155,7 @@ typical delay in all three models, so the ``.lib`` figures are estimates. ``scan
 functional mode and have no arcs, and neither have ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which the block does
 not use. The models list ``VDD`` and ``VSS`` as inputs without arcs.
 
-The views and figures above were written with ``make views-only`` from run 16's final database (flow inputs of
-commit 75cf804, view scripts of the same commit). Their sizes and checksums are in ``runs/16_views.rst``. Run 16 is
-not signed off: one key store clock net breaks the clock slew limit at TT, and one action SRAM is clocked earlier than
-the clock check allows (``runs/16_port_registers.rst``). ``make views`` itself, with the flow run before it, has not
-been run.
+The views and figures above were written with ``make views-only`` from run 17's final database (flow inputs of
+commit 2623550, view scripts of the same commit). Their sizes and checksums are in ``runs/17_views.rst``. Run 17 is
+signed off, and these views are release 1.0 (``runs/17_clock_repairs_after_routing.rst``). ``make views`` itself, with
+the flow run before it, has not been run.

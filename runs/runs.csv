@@ -49,7 +49,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 16,75cf804,route,-3.2,,2.1,0,0,,global route overflow 0 and setup +15.1 ps on its estimate; detailed route 0 violations in 79.2 min (8 threads; peak 37.6 GB); routed block: 1 setup endpoint; 14 slew pins
 16,75cf804,eco,11.4,,7.3,,0,,repair after routing: 6 SRAM buffers moved (landed -3.0 to +15.4 ps from prediction); action_table.bank1 left 77.3 ps early (no free tap within 100 um); 199 split buffers; reroute 0 violations in 80.7 min (peak 39.1 GB)
 16,75cf804,final,11.4,0,7.3,,0,13393,sign-off (SS setup; FF hold): port skew 40.4 ps; clock slew 71.7 ps at TT on 9 registers of key_builder.store[9] (limit 60); SIGNOFF FAIL (clocks); check_clocks fails (bank1 73.6 ps before its driver; limit 60); other own checks pass; 6773 hold cells; check-liberty passes on its views
-17,6521354,eco,18.1,,8.9,,0,,start from run 16's routed block; 6 SRAM buffers moved (landed -0.6 to +7.1 ps from prediction); action_table.bank1 behind a chain of 4 BUFx8 (predicted 14.1 ps early; landed 4.5 ps late); 5 register clock nets split (47.5 to 77.8 ps at SS); worst register clock slew 43.1 ps after the reroute; reroute 0 violations in 70.0 min (peak 39.3 GB)
+17,6521354,eco,18.1,,8.9,,0,,start from run 16's routed block; 6 SRAM buffers moved (landed -0.6 to +7.1 ps from prediction); action_table.bank1 behind a chain of 4 BUFx8 (predicted 14.1 ps early; landed 4.5 ps late); 5 register clock nets split (48.1 to 77.8 ps at SS); worst register clock slew 43.1 ps after the reroute; reroute 0 violations in 70.0 min (peak 39.3 GB)
 17a,6521354,final,18.1,0,8.9,,0,13395,sign-off (SS setup; FF hold): clock slew 40.3 ps at TT; port skew 43.1 ps; SIGNOFF FAIL only on the two clock slew rows left in signoff/pending; check_clocks fails (bank1 4.3 ps after its driver); other own checks pass
 17b,9a8b50c,trim,,,,,,,last of bank1's 4 chain buffers removed (predicted 16.2 ps early); only the joined net routed again with every other wire kept: 1516320 violations at 30% of the first pass; stopped
 17c,2623550,trim,19.1,,8.0,,0,,last of bank1's 4 chain buffers removed (predicted 16.2 ps early; landed 16.4 ps early); every signal net routed again on the guides: 0 violations in 73.0 min (peak 38.7 GB)
