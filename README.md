@@ -83,7 +83,8 @@ Closed: specification and review table, RTL at full size, reference model and te
 constraints for `func` and `shift`, floorplan, power grid, scan chains (ordered again on the clock tree), placement
 with every port register at its pin, clock trees with clock gate and SRAM taps, routing and GDS, repair after routing
 (SRAM taps and delay chains, register clock nets split for slew), the trim of SRAM delay chains, final SLVT swaps, and
-timing models with min libraries that agree with the flat block. `signoff/pending` is empty.
+timing models with min libraries that agree with the flat block. The open-items list is `tb/pending`, which the
+locked bench holds, and it is empty.
 
 Open, in the design review: most of the 6,778 hold cells (4,458 of them on scan inputs in run 16) stay (C1), since the
 repair has one margin for every input. Run 17's SRAM input hold at FF was not measured apart from the sign-off's
