@@ -12,6 +12,7 @@ help:
 	@echo "make views-only   the same views and their checks from VIEWS_RESULTS, no flow"
 	@echo "make shift-power  vectorless shift-mode power at TT of VIEWS_RESULTS"
 	@echo "make signoff      every stage, then signoff and the own checks"
+	@echo "make hold-cells   hold cells of the final block by stage, class, area and power"
 	@echo "make ci           the CI checks"
 
 include flow/flow.mk
@@ -52,3 +53,10 @@ xprop-bad:
 	@patch -s -d build/xprop/bad -p1 < tests/cases/xprop/lost_phase_reset.patch
 	@if scripts/check_xprop.sh build/xprop/bad/rtl; then echo "xprop-bad: passed a bad input"; exit 1; fi
 	@echo "xprop-bad: failed as it should"
+
+# HOLD CELLS
+# The final block's hold cells by the stage that inserted them and by what
+# they protect, with their area and their power from the sign-off's report.
+.PHONY: hold-cells
+hold-cells:
+	OPENROAD=$(OPENROAD) scripts/hold_cells.tcl $(FLOW_RESULTS) build/signoff/mandyas_acl/power/instances.tsv

@@ -546,15 +546,20 @@ dict for { clock mean } $means {
 }
 
 # SCAN CHAIN ORDER ON THE TREE
-# Placement stitched each chain by location, before the tree. A chain link
-# whose capture flop is clocked later than its launch flop loses that skew
-# from a hold slack that is small to begin with (a scan output launches in
-# about 20 ps at the fast corner), and run 13 carried 7,196 hold cells on
-# scan inputs. Each chain keeps its flops and its ports and is ordered again
-# on the tree: the next flop is the nearest one among those left that are
-# clocked within 2 ps of the latest one left, so every link runs from a flop
-# clocked later, or at most 2 ps earlier, than the flop it feeds, and the
-# chain stays within a leaf for as long as that leaf has flops in it.
+# Placement stitched each chain by location, before the tree. A scan link
+# has little hold slack to begin with (a lightly loaded scan output launches
+# in 20 to 30 ps at the fast corner), and the 5% derates take more of it the
+# higher up the tree the launch and capture clock paths part, since common
+# path pessimism removal gives back only the shared part. On run 17's tree
+# stage, at FF, the links within one leaf had a median slack of 20.6 ps
+# before repair and none got a hold cell, the links between sibling leaves 3%,
+# and the links whose clock paths part three or more levels above the leaf
+# 91% (4,474 of the 4,545 hold cells on scan inputs). The order of run 14 on,
+# by clock arrival, let 4,876 links part that high. Each chain now keeps its
+# flops and its ports and follows the tree: from the scan input it takes the
+# flops of a leaf nearest first, then goes to the nearest branch that still
+# holds its flops, depth first, so that it leaves a branch only when that
+# branch has none of its flops left.
 proc chain_files_read { path } {
   set chains {}
   set file [open $path]
@@ -572,37 +577,156 @@ proc chain_files_read { path } {
   return $chains
 }
 
-proc order_by_clock { flops start_x start_y window } {
-  set remaining {}
-  foreach inst $flops {
-    set clock_pin [$inst findITerm CLK]
-    lassign [pin_location $clock_pin] x y
-    lappend remaining [list [get_property [get_pins [$clock_pin getName]] arrival_min_rise] $x $y $inst]
+# Clock nets below a root, through buffers, inverters and clock gates: the
+# child nets and the scan flops of each net.
+proc clock_tree_structure { root } {
+  set children [dict create [$root getName] {}]
+  set sinks [dict create [$root getName] {}]
+  set pending [list $root]
+  while { [llength $pending] } {
+    set pending [lassign $pending net]
+    set name [$net getName]
+    foreach load [$net getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match SDF* $master] } {
+        if { [[$load getMTerm] getName] eq "CLK" } {
+          dict lappend sinks $name $inst
+        }
+        continue
+      }
+      if { ![regexp {^(BUF|INV|ICG)} $master] } {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set child [$output getNet]
+        if { [$output isOutputSignal] && $child ne "NULL" && ![dict exists $children [$child getName]] } {
+          dict lappend children $name [$child getName]
+          dict set children [$child getName] {}
+          dict set sinks [$child getName] {}
+          lappend pending $child
+        }
+      }
+    }
   }
-  set remaining [lsort -real -decreasing -index 0 $remaining]
-  set order {}
-  set x $start_x
-  set y $start_y
-  while { [llength $remaining] } {
-    set latest [lindex $remaining 0 0]
+  return [list $children $sinks]
+}
+
+# Count and centre of a chain's flops below each net.
+proc chain_centres { net members structure centres_name } {
+  upvar $centres_name centres
+  lassign $structure children sinks
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst [dict get $sinks $net] {
+    if { [dict exists $members $inst] } {
+      lassign [dict get $members $inst] x y
+      incr count
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+  }
+  foreach child [dict get $children $net] {
+    lassign [chain_centres $child $members $structure centres] child_count child_x child_y
+    incr count $child_count
+    set sum_x [expr { $sum_x + $child_count * $child_x }]
+    set sum_y [expr { $sum_y + $child_count * $child_y }]
+  }
+  if { $count > 0 } {
+    set centre [list $count [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+  } else {
+    set centre {0 0.0 0.0}
+  }
+  dict set centres $net $centre
+  return $centre
+}
+
+# Depth-first walk from a net: its own flops nearest first, then its
+# branches, nearest centre first. Returns the position of the last flop.
+proc order_below { net members structure centres position order_name } {
+  upvar $order_name order
+  lassign $structure children sinks
+  lassign $position x y
+  set left {}
+  foreach inst [dict get $sinks $net] {
+    if { [dict exists $members $inst] } {
+      lappend left $inst
+    }
+  }
+  while { [llength $left] } {
     set best 0
     set best_distance inf
-    for { set index 0 } { $index < [llength $remaining] } { incr index } {
-      lassign [lindex $remaining $index] arrival flop_x flop_y
-      if { $arrival < $latest - $window } {
-        break
-      }
+    set index 0
+    foreach inst $left {
+      lassign [dict get $members $inst] flop_x flop_y
       set distance [expr { abs($flop_x - $x) + abs($flop_y - $y) }]
       if { $distance < $best_distance } {
         set best $index
         set best_distance $distance
       }
+      incr index
     }
-    lassign [lindex $remaining $best] arrival x y inst
+    set inst [lindex $left $best]
+    set left [lreplace $left $best $best]
     lappend order $inst
-    set remaining [lreplace $remaining $best $best]
+    lassign [dict get $members $inst] x y
+  }
+  set branches {}
+  foreach child [dict get $children $net] {
+    if { [lindex [dict get $centres $child] 0] > 0 } {
+      lappend branches $child
+    }
+  }
+  while { [llength $branches] } {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach child $branches {
+      lassign [dict get $centres $child] count centre_x centre_y
+      set distance [expr { abs($centre_x - $x) + abs($centre_y - $y) }]
+      if { $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set child [lindex $branches $best]
+    set branches [lreplace $branches $best $best]
+    lassign [order_below $child $members $structure $centres [list $x $y] order] x y
+  }
+  return [list $x $y]
+}
+
+proc order_by_tree { flops root start_x start_y } {
+  set members {}
+  foreach inst $flops {
+    dict set members $inst [pin_location [$inst findITerm CLK]]
+  }
+  set structure [clock_tree_structure $root]
+  set centres {}
+  chain_centres [$root getName] $members $structure centres
+  set order {}
+  order_below [$root getName] $members $structure $centres [list $start_x $start_y] order
+  if { [llength $order] != [llength $flops] } {
+    utl::error FLW 840 "[expr { [llength $flops] - [llength $order] }] flops of a chain are not below the [$root getName] tree"
   }
   return $order
+}
+
+# Parent net of every clock net below a root, for the report.
+proc clock_parents { root } {
+  lassign [clock_tree_structure $root] children
+  set parents {}
+  dict for { net nets } $children {
+    foreach child $nets {
+      dict set parents $child $net
+    }
+  }
+  return $parents
 }
 
 # Buffers that the placement repair put on a chain link are left idle by
@@ -656,7 +780,9 @@ dict for { chain record } $chains {
     utl::error FLW 822 "chain $chain has no port buffers"
   }
   lassign [pin_location [$in_buffer findITerm Y]] start_x start_y
-  set order [order_by_clock $flops $start_x $start_y 2.0]
+  set root [[$block findBTerm [get_name [get_property [get_clocks $domain] sources]]] getNet]
+  set order [order_by_tree $flops $root $start_x $start_y]
+  set parents [clock_parents $root]
 
   foreach inst $flops {
     set si [$inst findITerm SI]
@@ -671,14 +797,21 @@ dict for { chain record } $chains {
   set length 0
   set last ""
   set cross_leaf 0
+  set cross_branch 0
   foreach inst $order {
     [$inst findITerm SI] connect $net
     if { $last ne "" } {
       lassign [pin_location [$last findITerm CLK]] last_x last_y
       lassign [pin_location [$inst findITerm CLK]] x y
       incr length [expr { abs($x - $last_x) + abs($y - $last_y) }]
-      if { [[$last findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet] } {
+      set last_leaf [[[$last findITerm CLK] getNet] getName]
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if { $last_leaf ne $leaf } {
         incr cross_leaf
+        if { ![dict exists $parents $leaf] || ![dict exists $parents $last_leaf]
+             || [dict get $parents $last_leaf] ne [dict get $parents $leaf] } {
+          incr cross_branch
+        }
       }
     }
     set net [[$inst findITerm QN] getNet]
@@ -690,8 +823,8 @@ dict for { chain record } $chains {
   foreach inst $order {
     puts $report "  [$inst getName]"
   }
-  utl::info FLW 823 [format "chain %2d %-7s %5d flops %8.0f um, %d links between leaves" \
-    $chain $domain [llength $order] [expr { $length / double($dbu) }] $cross_leaf]
+  utl::info FLW 823 [format "chain %2d %-7s %5d flops %8.0f um, %d links between leaves, %d of them not siblings" \
+    $chain $domain [llength $order] [expr { $length / double($dbu) }] $cross_leaf $cross_branch]
 }
 close $report
 utl::info FLW 824 "[remove_idle_data_buffers $left_nets] idle buffers removed from the old chain links"

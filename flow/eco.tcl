@@ -101,7 +101,8 @@ utl::info FLW 831 "[eco_taps::delay_early_srams $late] SRAM clock buffers delaye
 # fed from the same net each go to the centre of one half. Both halves keep
 # the depth of tree that the builder balanced. On run 16's final block SS read
 # 2 to 6% above TT on these pins, and the reroute that follows moves every
-# clock wire: that net read 65.1 ps at SS before it and 73.2 ps after it.
+# clock wire. On run 16's routed block the worst register of that net read
+# 77.8 ps at SS.
 set clock_splits 0
 dict for { name entry } $slow_clock_nets {
   lassign $entry net slew

@@ -49,6 +49,7 @@ namespace eval eco_taps {
   variable ps_per_um_cost 0.25
   variable delay_master BUFx8_ASAP7_75t_SL
   variable delay_limit 8
+  variable chain_wire_ps 4.65
 }
 
 proc eco_taps::arrival { iterm } {
@@ -251,16 +252,21 @@ proc eco_taps::retap_late_srams { names } {
 # where the clock check allows 60. The chain also gives its address inputs the
 # setup margin that they lacked (+11.4 ps at SS, the block's worst). The
 # chain's new nets have no wire in this session, and its buffers stand beside
-# the clock buffer until legalization. An SRAM moved to another tap is left
-# out, since its new stub has no wire here either and it reads early: in a
-# trial on run 16's routed block, tree[0].lo and window.sram_b read 51 ps
-# early once moved, against predictions of 35 and 38 ps.
+# the clock buffer until legalization, so each buffer is counted at its delay
+# without wire plus 4.65 ps. That figure is the one chain routed so far: in
+# run 17, bank1's 4 buffers were timed at 15.8 ps each and landed 18.6 ps
+# later in all, 20.5 ps a buffer, where 3 would have given 16.4 ps early.
+# An SRAM moved to another tap is left out, since its new stub has no wire
+# here either and it reads early: in a trial on run 16's routed block,
+# tree[0].lo and window.sram_b read 51 ps early once moved, against
+# predictions of 35 and 38 ps.
 proc eco_taps::delay_early_srams { names } {
   variable aim_before
   variable move_above
   variable delay_master
   variable delay_limit
   variable predictions
+  variable chain_wire_ps
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $delay_master]
   set delayed 0
@@ -291,7 +297,7 @@ proc eco_taps::delay_early_srams { names } {
       $input disconnect
       $input connect $feed
       incr chain
-      set offset [expr { [arrival $clock_pin] - $earliest }]
+      set offset [expr { [arrival $clock_pin] - $earliest + $chain * $chain_wire_ps }]
       set step [expr { ($offset - $start) / $chain }]
       if { -$offset < $aim_before + $step / 2 } {
         break

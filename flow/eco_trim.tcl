@@ -19,10 +19,11 @@ source [file dirname $::env(ACL_FLOW_SDC)]/eco_sram_taps.tcl
 eco_taps::report_srams "repaired"
 
 # SRAM DELAY CHAINS AFTER THE REROUTE
-# The repair after routing times an SRAM's new delay chain without wire, and
-# the reroute then moves every clock wire. In run 17 action_table.bank1 was
-# predicted 14.1 ps before its earliest driver behind 4 BUFx8 and landed
-# 4.5 ps after it, which the clock check fails. Here each chain is read on the
+# The repair after routing times an SRAM's new delay chain with an allowance
+# for its wire fitted to one chain, and the reroute then moves every clock
+# wire. In run 17, timed without wire, action_table.bank1 was predicted
+# 14.1 ps before its earliest driver behind 4 BUFx8 and landed 4.5 ps after
+# it, which the clock check fails. Here each chain is read on the
 # extracted block, and an SRAM that is clocked less than 10 ps before its
 # earliest driver loses buffers from the clock buffer's end of its chain, as
 # many as bring it nearest to 20 ps before, within 10 to 40 ps. A buffer's

@@ -59,7 +59,7 @@ check-pin-order:
 check-own: check-scan-shift check-slvt-share check-withdrawn-absent check-clocks check-pin-order
 
 # SIGN-OFF RUN
-SIGNOFF_SCRIPTS += check-scan-shift check-slvt-share check-withdrawn-absent check-clocks check-pin-order
+SIGNOFF_SCRIPTS += check-scan-shift check-slvt-share check-withdrawn-absent check-clocks check-pin-order hold-cells
 signoff: export CHECK_STAGE = final
 
 # BAD INPUTS
