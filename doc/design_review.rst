@@ -185,18 +185,23 @@ that measured them.
        after routing (run 12's repair is not in it, since run 13 started again from the router's database). By what
        they protect, 7,196 sit directly on scan inputs, 549 on flop data inputs, 61 on SRAM inputs, and 2,188 drive
        logic in front of flop inputs (571 of those also feed a scan input, 356 an SRAM input, 11 a clock gate
-       enable). None is on an output port. They take 1,019 um2 and about 3.6 uW of leakage at TT. Skew between clock leaves is not the main
-       cause: at FF the scan links with a hold cell have a mean skew of +0.7 ps, those without one -0.8 ps. The cause
-       is that a lightly loaded scan output launches in about 20 to 30 ps at FF, which the 8 ps uncertainty, the
-       scan input's hold time and the 10 ps repair margin nearly use up: 79% of the links whose launch flop drives one
-       other load got a hold cell, 11% of those whose flop drives three or more. The chains are now ordered again on
-       the tree, so that each link runs from a flop clocked later, or at most 2 ps earlier, than the one it feeds. On
-       run 13's placed block that took the tree stage from 9,608 to 7,137 hold cells (6,906 to 4,461 on scan inputs)
-       for 13.9 mm more chain wire (24.7 to 38.6 mm). The rest comes from the margin, and stays open: a repair margin
-       for scan inputs apart from functional inputs would remove most of it, and the resizer has one margin for all.
+       enable). None is on an output port. Skew between clock leaves is not the main cause: at FF the scan links with a
+       hold cell have a mean skew of +0.7 ps, those without one -0.8 ps. A first fix ordered the chains again on the
+       tree by clock arrival, so that each link runs from a flop clocked later, or at most 2 ps earlier, than the one
+       it feeds (run 14: 7,137 hold cells at the tree stage against 9,608). The cause of the rest was measured on run
+       17 at FF: where a link's two clock paths part. Links within one leaf had a median slack of 20.6 ps before
+       repair and none had a hold cell, links between sibling leaves 3%, and links whose paths part three or more
+       levels above the leaf 91%, because the 5% derates act on the unshared part of both paths and pessimism removal
+       returns only the shared part. The arrival order left 4,876 such links, and they carried 4,474 of the 4,545
+       hold cells on scan inputs. A scan margin apart from the functional one would not have reached it: links within
+       20 ps changed by at most -6.8 ps from the tree stage to sign-off, but even a zero margin would have left an
+       estimated 1,840 links needing a cell. Each chain now follows the tree depth first, keeping its flops and its
+       ports (``flow/cts_repair.tcl``). On run 16's placement the tree stage then left 2,441 hold cells, 262 on scan
+       inputs, against 6,543 and 4,328
      - run 14: 7,480 hold cells against 9,994, 4,599 of them on scan inputs against 7,196; run 15: 7,082, 4,693 on
-       scan inputs; run 16: 6,773, 4,458 on scan inputs; run 17:
-       6,778 (not counted by input)
+       scan inputs; run 16: 6,773, 4,458 on scan inputs; run 17: 6,778, 4,463 in front of scan inputs (``make
+       hold-cells``); run 18, from an empty build folder: 2,657, 359 in front of scan inputs, 270.9 um2 against
+       691.5 um2, and hold at FF +4.7 ps in both modes. Fixed
    * - C2
      - ``tree[3].hi`` was clocked 18 ps later than the repair after routing predicted, in runs 12 and 13, and ended
        0.9 ps before its earliest driver
@@ -290,9 +295,12 @@ that measured them.
        Timed without wire in the session, run 17's four buffers were predicted to bring it to 14.1 ps early, and it
        landed 4.3 ps after its driver: routed, the chain cost 20.5 ps a buffer on average against 15.8 ps. A trim stage after
        the repair reads the chain again on the extracted block and takes buffers off where the SRAM landed less than
-       10 ps early; it removed one, predicted 16.2 ps early, and the SRAM landed 16.4 ps early
+       10 ps early; it removed one, predicted 16.2 ps early, and the SRAM landed 16.4 ps early. Since run 18 each
+       chain buffer is timed at its delay without wire plus 4.65 ps, the difference on run 17's chain, so that the
+       trim normally keeps the repaired block
      - run 17: clock check passes, ``action_table.bank1`` 15.6 ps before its earliest driver, every SRAM 6.0 to
-       47.3 ps before
+       47.3 ps before; run 18: three buffers predicted 20.2 ps early, landed 15.2 ps early, and the trim kept the
+       repaired block
    * - H1
      - the LEF gave the exact shapes of every layer, so a top router saw every free track of M1 to M7 over the block;
        read on run 13's LEF, its merged obstructions blocked 362 of the top's M7 tracks and covered 744 pin shapes

@@ -42,13 +42,17 @@ paths relative to it. The work folder is ``build/flow``.
      - clock and timing repair on the extracted routed block, every signal net routed again
    * - ``make trim``
      - ``5_route.odb`` (rewritten)
-     - SRAM delay chains shortened where they landed late, every signal net routed again
+     - SRAM delay chains shortened where they landed late, then every signal net routed again; otherwise the
+       repaired database is kept
    * - ``make final``
      - ``6_final.odb``, ``6_final.gds``, ``6_final.spef``
      - metal fill, final report, GDS
    * - ``make signoff``
      - ``build/signoff``
-     - every stage, then ``signoff`` in both modes and the own checks
+     - every stage, then ``signoff`` in both modes, the own checks and the hold cell table
+   * - ``make hold-cells``
+     - none
+     - the final block's hold cells by inserting stage and by what they protect, with area and power
 
 A stage runs again only when the content of its inputs changes. Each stage keeps a stamp in ``build/flow/stamps`` with a
 hash of its inputs, and the stamp of the stage before is one of them, so a changed RTL file reruns all three stages and
@@ -269,12 +273,17 @@ threshold and ties its SE pin to ``scan_en``. Any other flip-flop or latch stops
 * The chains invert, since SDFH has QN only. Each scan port gets a ``BUFx4`` next to its pin, because
   ``buffer_ports`` runs before the chains connect them.
 * The chain order is written to ``3_scan_chains.txt`` beside the databases, one flop a line.
-* After the clock tree, ``flow/cts_repair.tcl`` orders each chain again, keeping its flops and ports: from the scan-in
-  buffer on, the next flop is the nearest of those left that are clocked within 2 ps of the latest left. Every link then
-  runs from a flop clocked later, or at most 2 ps earlier, than the one it feeds. Ordered by location, the chains of
-  run 13 needed 6,906 hold cells on scan inputs at the tree stage; ordered on the tree, 4,461 (run 14), for 38.6 mm of
-  chain against 24.7 mm. The rest come from the margin: a lightly loaded scan output launches in about 20 to 30 ps at
-  FF, against 8 ps of uncertainty, the scan input's hold time and the repair's 10 ps. The new order is written to
+* After the clock tree, ``flow/cts_repair.tcl`` orders each chain again, keeping its flops and ports. The chain follows
+  the tree depth first: from the scan-in buffer it takes the flops of a leaf nearest first, then moves to the nearest
+  branch that still holds flops of the chain, and leaves a branch only when none are left in it. A scan link's hold
+  slack is small to begin with, since a lightly loaded scan output launches in 20 to 30 ps at FF, and the 5% derates
+  take more of it the higher up the tree its two clock paths part, because pessimism removal gives back only the shared
+  part. At FF on run 17's tree stage, the links within a leaf had a median slack of 20.6 ps before repair and none had
+  a hold cell, links between sibling leaves 3%, and links that part three or more levels up 91%, which held 4,474 of
+  the 4,545 hold cells on scan inputs. The order of runs 14 to 17 (the nearest flop among those clocked within 2 ps of
+  the latest) left 4,876 links parting that high. On run 16's placement the tree order gives 1,607 links between leaves,
+  504 of them not between siblings, and 262 hold cells on scan inputs at the tree stage against 4,328, for 48.9 mm of
+  chain against 37.9 mm. The new order is written to
   ``4_scan_chains.txt``, which the shift simulation reads from the tree stage on.
 
 Clock trees
@@ -410,9 +419,11 @@ go to the centres of the halves. The tree stage splits at 55 ps on the placement
 sign-off, where the limit is 60 ps. Its ``BUFx16f`` stood 26 um from the centre of its 13 registers. On run 16's final
 block SS read 2 to 6% above TT on these pins.
 
-The delay chain is timed without wire, and in run 17 ``action_table.bank1``'s four buffers cost 20.5 ps a buffer on
-average once routed, against 15.8 ps in the session, so it landed 4.5 ps after its earliest driver where 14.1 ps before was
-predicted. ``make trim`` (``flow/eco_trim.tcl``) therefore reads the repaired block again, extracted, and takes
+The delay chain's new nets have no wire in the session. In run 17, timed without wire, ``action_table.bank1``'s four
+buffers cost 20.5 ps a buffer once routed, against 15.8 ps in the session, so it landed 4.5 ps after its earliest
+driver where 14.1 ps before was predicted. Each buffer is now counted at its delay without wire plus 4.65 ps, the
+difference seen on that one chain, so that the trim normally finds nothing to do. ``make trim`` (``flow/eco_trim.tcl``)
+reads the repaired block again, extracted, and takes
 buffers off the clock buffer's end of a chain whose SRAM is clocked less than 10 ps before its earliest driver, as many
 as bring it nearest to 20 ps before on the chain's extracted delays. It then routes every signal net again on the
 guides, as the repair does. Routing only the net that the clock buffer joined, with every other wire kept, failed as

@@ -58,18 +58,20 @@ Test
   ``test_mode`` high. Scan flops have no set or reset of their own, and ``test_mode`` routes ``rst_n`` straight to the
   core logic and ports, so capture controls the resets.
 * The chains invert (ASAP7 scan flops have only an inverted output). Chains 0 to 14 hold 972 or 973 flops, chain 15
-  holds 209 (run 17). Each chain is ordered on the clock tree, and its order is written to ``4_scan_chains.txt`` in
-  the build's results.
+  holds 209 (run 18). Each chain follows the clock tree depth first, so that most links stay within a leaf, and its
+  order is written to ``4_scan_chains.txt`` in the build's results.
 
 Power
 =====
 
-* The block's own static drop is 1.68% on VDD and 1.76% on VSS with ideal supplies at its M9 pins (run 17,
-  ``signoff``), so the top may add up to 1.32% on VDD and 1.24% on VSS to stay within the specification's 3% per rail,
+* The block's own static drop is 1.70% on VDD and 1.78% on VSS with ideal supplies at its M9 pins (run 18,
+  ``signoff``), so the top may add up to 1.30% on VDD and 1.22% on VSS to stay within the specification's 3% per rail,
   since the drops add.
-* Power in functional mode is 111.9 mW at TT with the bench's sustained workload (run 17). The SRAMs take 97.9 mW of
-  it, an estimate from the specification's figures.
-* Power in shift mode is 19.7 mW at TT (run 17, ``make shift-power``), a vectorless estimate: every net toggles in
+* Power in functional mode is 111.9 mW at TT with the bench's sustained workload (run 18). The SRAMs take 97.9 mW of
+  it, an estimate. The sign-off adds the specification's figure for each macro (2.0 mW for each 256x64 and 64x256,
+  1.0 mW for each 256x32, 38.0 mW for the 20) to the power of the SRAMs' Liberty views under the workload (59.9 mW,
+  from the sign-off's power report of each instance), and reports the sum as the macro power.
+* Power in shift mode is 19.6 mW at TT (run 18, ``make shift-power``), a vectorless estimate: every net toggles in
   half of the 100 MHz shift cycles, and the SRAMs count at their Liberty power only.
 
 Hand-off views
@@ -110,43 +112,43 @@ since closing the ranges also makes the clock inside the block early, and hold a
 too easy (run 15).
 
 ``make check-liberty`` times the flat routed block against its model and min library under the same constraints,
-transition and load and holds them to 2 ps. On run 17's views every input, output and insertion figure agrees within
-1.5 ps at every corner. The figures the top needs, from the routed block of run 17:
+transition and load and holds them to 2 ps. On run 18's views every input, output and insertion figure agrees within
+1.6 ps at every corner. The figures the top needs, from the routed block of run 18:
 
 .. list-table::
    :header-rows: 1
 
-   * - run 17, routed block, ps
+   * - run 18, routed block, ps
      - ss
      - tt
      - ff
    * - ``res_*`` clock to output, max and min
-     - 494.2, 380.4
-     - 371.0, 298.7
-     - 304.8, 254.1
+     - 458.6, 381.0
+     - 351.6, 299.6
+     - 294.7, 255.4
    * - ``hdr_ready`` clock to output, max and min
-     - 434.0, 414.5
-     - 331.8, 317.7
-     - 276.1, 265.0
+     - 446.3, 428.2
+     - 338.0, 325.4
+     - 279.6, 269.2
    * - ``s_axi_*`` clock to output, max and min
-     - 512.7, 399.5
-     - 375.1, 300.9
-     - 297.0, 243.7
+     - 513.7, 400.3
+     - 377.0, 302.6
+     - 298.8, 246.2
    * - ``hdr_*`` setup and hold slack
-     - 98.5, 85.6
-     - 192.5, 54.3
-     - 249.2, 35.1
+     - 107.8, 69.5
+     - 202.6, 46.4
+     - 258.4, 31.9
    * - ``clk`` register insertion, min, mean and max
-     - 223.5, 252.1, 300.4
-     - 177.5, 201.2, 250.2
-     - 153.4, 175.5, 226.3
+     - 222.8, 251.4, 303.0
+     - 176.8, 200.5, 252.7
+     - 152.9, 174.7, 228.7
    * - ``axi_clk`` register insertion, min, mean and max
-     - 261.9, 282.1, 302.0
-     - 198.8, 214.6, 233.9
-     - 161.6, 176.6, 196.0
+     - 260.9, 282.3, 302.4
+     - 197.9, 214.7, 234.3
+     - 160.9, 176.7, 196.4
 
 The models' insertion figures are taken over every clock pin with a check, so their minimum ``clk`` insertion is an
-SRAM clock pin (``tree[4].hi``: 203.9, 164.3 and 143.9 ps). The top balances ``clk`` and ``axi_clk`` at the
+SRAM clock pin (``tree[0].hi`` at SS and TT, 201.6 and 163.0 ps, and ``tree[4].hi`` at FF, 143.0 ps). The top balances ``clk`` and ``axi_clk`` at the
 block's pins to the register means above, since the port budgets count from them. These figures have no OCV derate;
 the sign-off of the block applies 5%.
 
@@ -155,7 +157,7 @@ typical delay in all three models, so the ``.lib`` figures are estimates. ``scan
 functional mode and have no arcs, and neither have ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which the block does
 not use. The models list ``VDD`` and ``VSS`` as inputs without arcs.
 
-The views and figures above were written with ``make views-only`` from run 17's final database (flow inputs of
-commit 2623550, view scripts of the same commit). Their sizes and checksums are in ``runs/17_views.rst``. Run 17 is
-signed off, and these views are release 1.0 (``runs/17_clock_repairs_after_routing.rst``). ``make views`` itself, with
-the flow run before it, has not been run.
+The views and figures above were written with ``make views`` in run 18's build at commit b2f15c0, after ``make
+signoff`` had run every stage from an empty build folder. Their sizes and checksums are in ``runs/18_views.rst``. Run
+18 is signed off, and these views are release 1.1 (``runs/18_scan_chains_on_the_tree.rst``). Release 1.0's views are
+listed in ``runs/17_views.rst``.

@@ -54,3 +54,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 17b,9a8b50c,trim,,,,,,,last of bank1's 4 chain buffers removed (predicted 16.2 ps early); only the joined net routed again with every other wire kept: 1516320 violations at 30% of the first pass; stopped
 17c,2623550,trim,19.1,,8.0,,0,,last of bank1's 4 chain buffers removed (predicted 16.2 ps early; landed 16.4 ps early); every signal net routed again on the guides: 0 violations in 73.0 min (peak 38.7 GB)
 17,2623550,final,19.1,0,8.0,,0,13395,sign-off (SS setup; FF hold): clock slew 40.3 ps at TT; SIGNOFF PASS; own checks pass (clk 259.2 to 319.6 ps; skew 60.4 ps; SRAMs 6.0 to 47.3 ps before their drivers); 6778 hold cells; views: check-abstract and check-liberty pass (within 1.5 ps)
+18a,b2f15c0,cts,0,0,8.5,,,,tree stage alone on run 16's placement with the chains ordered along the clock tree: 1607 links between leaves (504 not siblings) against 6416; 2441 hold cells (262 on scan inputs) against 6543 (4328)
+18,b2f15c0,cts,0,0,8.5,,,,make signoff from an empty build folder in a fresh clone; synthesis 2.2 min (82118 cells); placement 11.7 min; tree stage 10.9 min; 2441 hold cells as in 18a
+18,b2f15c0,route,15.2,0,9.7,0,0,,global route 10.5 min: no overflow; setup and hold on its estimate; 147 hold buffers; detailed route 99.7 min (0 violations after 5 passes; peak 37.4 GB; a CI run beside it for about 30 min)
+18,b2f15c0,eco,15.6,,4.7,,0,,repair after routing 114 min: 7 SRAM taps moved (landed +1.3 to +12.3 ps from prediction); action_table.bank1 behind 3 BUFx8 (predicted 20.2 ps early; landed 15.2 ps early); 5 register clock nets split; reroute 101.2 min (peak 39.5 GB)
+18,b2f15c0,trim,15.6,,4.7,,0,,no chain to trim; the repaired database kept (3 min)
+18,b2f15c0,final,15.6,0,4.7,,0,12975,sign-off (SS setup; FF hold): SIGNOFF PASS; own checks pass (clk 258.4 to 322.2 ps; skew 63.7 ps; SRAMs 7.5 to 50.0 ps before their drivers); port skew 46.6 ps at FF; 2657 hold cells (359 on scan inputs); make signoff 4 h 56 min; views: check-abstract and check-liberty pass (within 1.6 ps)

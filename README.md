@@ -8,41 +8,58 @@ action with the packet's handle. It sustains one packet every two cycles at 1.06
 counters are reached over AXI4-Lite. The block is laid out flat in ASAP7 with OpenROAD-flow-scripts and 20 SRAM
 macros.
 
-![floorplan, run 17](doc/floorplan.png)
+![floorplan, run 18](doc/floorplan.png)
 
-*Floorplan of the routed block of run 17, drawn by `scripts/floorplan_picture.py` from the final DEF: SRAMs by unit,
-standard-cell density in grey, pin groups on the edges. The routed picture is `runs/17_routed_layout.png`.*
+*Floorplan of the routed block of run 18, drawn by `scripts/floorplan_picture.py` from the final DEF: SRAMs by unit,
+standard-cell density in grey, pin groups on the edges. The routed picture is `runs/18_routed_layout.png`.*
 
 ## Targets
 
-Figures come from run 17 (flow inputs of commit 2623550), unless another source is named. Every earlier stage was
-current by its input hashes, so run 17 took run 16's routed block through the repair after routing, a trim of one
-SRAM's clock delay chain and the final stage, and the sign-off steps of `make signoff` gave **SIGNOFF PASS** with
-every one of the project's own scripts passing. The last `make signoff` from an empty build folder was run 14's. This is **release 1.0**:
-`signoff run signoff/mandyas_acl.toml --release` passed on run 17's build at commit 6b7cf40, where the sign-off figures
-in `runs/signoff.csv` were recorded. Figures that involve the SRAMs rest on their typical-only views and are
-estimates.
+Figures come from run 18 unless another source is named. Run 18 is `make signoff FLOW_CORES=8 SIGNOFF_FLAGS=--record`
+at commit b2f15c0 in a fresh clone with an empty build folder, and it gave **SIGNOFF PASS** with every one of the
+project's own scripts passing in 4 h 56 min. This is **release 1.1**: `signoff run signoff/mandyas_acl.toml --release`
+passed on run 18's build at commit 9663806, where its figures in `runs/signoff.csv` were recorded. Figures that
+involve the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS +19.1 ps at SS (an SRAM address path, an estimate); +144.9 ps at TT, +209.7 ps at FF | run 17 |
-| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 17 |
-| hold | 8 ps uncertainty, SS and FF | +8.0 ps at FF, +16.5 ps at TT, +28.9 ps at SS | run 17 |
-| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers or more than 60 ps before | `clk` 259.2 to 319.6 ps, skew 60.4 ps; `axi_clk` 272.1 to 298.9 ps, skew 26.7 ps; SRAMs 6.0 to 47.3 ps before their drivers | run 17 |
-| port skew | 47 ps for `clk` (sign-off) | 40.0 ps at SS, 43.5 ps at FF | run 17 |
-| data slew, clock slew | Liberty limit 320 ps; 60 ps clock (sign-off) | data within the limit; clock 42.9 ps at TT | run 17 |
-| ports registered at their pins | plan: every port registered next to its pin | every registered port within 27.0 um of its pin (own check, 30 um) | run 16 placement, kept by run 17 |
+| core clock `clk` | 941 ps at SS, 0.63 V, 100 C, OCV 5%, 28 ps setup uncertainty | sign-off: WNS +15.6 ps at SS (an estimate, with the SRAM views); +146.7 ps at TT, +211.0 ps at FF | run 18 |
+| AXI clock `axi_clk` | 1882 ps, synchronous to `clk` | included in the run above | run 18 |
+| hold | 8 ps uncertainty, SS and FF | +4.7 ps at FF (a scan link), +11.1 ps at TT, +20.5 ps at SS; SRAM inputs +8.2 ps or more at FF | run 18 |
+| clock tree | own check: 350 ps latency, 100 ps skew, no SRAM clocked after its drivers or more than 60 ps before | `clk` 258.4 to 322.2 ps, skew 63.7 ps; `axi_clk` 271.1 to 299.4 ps, skew 28.3 ps; SRAMs 7.5 to 50.0 ps before their drivers | run 18 |
+| port skew | 47 ps for `clk` (sign-off) | 43.3 ps at SS, 46.6 ps at FF | run 18 |
+| data slew, clock slew | Liberty limit 320 ps; 60 ps clock (sign-off) | data within the limit; clock 41.2 ps at TT | run 18 |
+| ports registered at their pins | plan: every port registered next to its pin | every registered port within the 30 um reach (own check, in CI on the placed block) | CI at b2f15c0 |
 | throughput | at most 2.0 cycles per packet | 2.000 | bench `+test=workload` |
 | key to action | at most 20 cycles | 18 | bench `+test=workload` |
-| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,118 cells at synthesis, 87,669 routed, 20 macros | run 17 |
-| outline | 336.96 x 168.48 um, fixed at RTL freeze | 56,771 um2 | run 17 |
-| SLVT share | at most 35% of cells | 5.4% routed (own check) | run 17 |
+| size | about 50,000 cells, 20 macros (ceiling 100,000 cells) | 82,118 cells at synthesis, 83,549 routed (2,657 of them hold cells), 20 macros | run 18 |
+| outline | 336.96 x 168.48 um, fixed at RTL freeze | 56,771 um2 | run 18 |
+| SLVT share | at most 35% of cells | 5.7% routed (own check) | run 18 |
 | starting utilization | 48% | 48.3% of 336.96 x 168.48 um | run 01c |
-| static IR drop | at most 3% per rail | 1.68% VDD, 1.76% VSS | run 17 |
-| DRC and LVS | no class of error beyond a stock block's | both pass | run 17 |
-| sign-off | SIGNOFF PASS at every check | SIGNOFF PASS, 27 checks pass; `--release` passes | run 17 |
-| timing models | own check: each model and min library within 2 ps of the flat block | within 1.5 ps at SS, TT and FF | run 17 views |
+| static IR drop | at most 3% per rail | 1.70% VDD, 1.78% VSS | run 18 |
+| DRC and LVS | no class of error beyond a stock block's | both pass | run 18 |
+| sign-off | SIGNOFF PASS at every check | SIGNOFF PASS, 27 checks pass; `--release` passes | run 18 |
+| timing models | own check: each model and min library within 2 ps of the flat block | within 1.6 ps at SS, TT and FF | run 18 views |
 | coverage | 90% of lines and branches, in CI from RTL freeze | 100% lines, 99.3% branches; mutants 28 of 30 and 20 of 20 | `make bench` |
+| hold cells | at most 1,000 on scan inputs and 3,500 in all | 359 on scan inputs, 2,657 in all (270.9 um2) | run 18 |
+| build time | `make signoff` from an empty build folder within 5 h at 8 threads | 4 h 56 min | run 18 |
+
+## Releases
+
+| release | commit | built by | hold cells |
+|---|---|---|---|
+| 1.1 | 9663806 | run 18: `make signoff` from an empty build folder at b2f15c0, 4 h 56 min at 8 threads | 2,657 (359 on scan inputs) |
+| 1.0 | 9f41c3e | run 17: the repair after routing, trim and final stage on run 16's routed block, earlier stages current by their input hashes | 6,778 (4,463 on scan inputs) |
+
+Either release is rebuilt from a clean checkout of its commit with an empty build folder:
+
+    git checkout 9f41c3e          # or the commit of 1.1
+    mkdir -p /var/cache/mandyas-acl/build && ln -s /var/cache/mandyas-acl/build build
+    make signoff FLOW_CORES=8
+
+In run 17 the trim stage of 9f41c3e shortened a delay chain and routed every signal net again (73 min), which the flow
+of 1.1 normally skips. A `make signoff` of 9f41c3e from an empty build folder has not been run to its end here. Release
+1.0 kept its open items in `signoff/pending`, before the bench was locked with the limits.
 
 ## Using it
 
@@ -80,18 +97,22 @@ RTL freeze: the RTL in `rtl/` is frozen as of commit 207aa50, its last change. T
 review or a failing test, and coverage runs in CI.
 
 Closed: specification and review table, RTL at full size, reference model and testbench (all twelve runs pass),
-constraints for `func` and `shift`, floorplan, power grid, scan chains (ordered again on the clock tree), placement
-with every port register at its pin, clock trees with clock gate and SRAM taps, routing and GDS, repair after routing
-(SRAM taps and delay chains, register clock nets split for slew), the trim of SRAM delay chains, final SLVT swaps, and
-timing models with min libraries that agree with the flat block. The open-items list is `tb/pending`, which the
-locked bench holds, and it is empty.
+constraints for `func` and `shift`, floorplan, power grid, scan chains (ordered along the clock tree), placement with
+every port register at its pin, clock trees with clock gate and SRAM taps, routing and GDS, repair after routing (SRAM
+taps and delay chains, register clock nets split for slew), the trim of SRAM delay chains, final SLVT swaps, and
+timing models with min libraries that agree with the flat block. The hold cells of design review C1 are down from
+6,778 to 2,657 (4,463 to 359 on scan inputs), since each scan chain now follows the clock tree. The open-items list is
+`tb/pending`, which the locked bench holds, and it is empty.
 
-Open, in the design review: most of the 6,778 hold cells (4,458 of them on scan inputs in run 16) stay (C1), since the
-repair has one margin for every input. Run 17's SRAM input hold at FF was not measured apart from the sign-off's
-slack. A comment in `flow/eco.tcl` gives one register's clock slew (65.1 ps) for `key_builder.store[9]`'s net, whose
-worst was 77.8 ps; it is left as run 17 ran it, so that the stage stays current.
+Open, and weaknesses seen in run 18: the port skew of `clk` is 46.6 ps at FF against 47.05 ps (43.5 ps in run 17),
+at `walker.recirc5_select[4]`; the worst hold at FF is +4.7 ps (a scan link between two key stores), and the worst
+SRAM input +8.2 ps (`tree[3].hi`, whose clock tap landed 12.3 ps later than predicted). The SRAM delay chain's wire
+allowance (4.65 ps a buffer) rests on one chain. The clean build took 4 h 56 min against 5 h, and its two routing
+passes took 99.7 and 101.2 min. Power is unchanged at 111.9 mW: the hold cells that went were on scan links, which the
+functional workload hardly toggles.
 
 Hand-off views (`make views`, or `make views-only` on a routed database): GDS, routed netlist, SPEF, the abstract LEF
 (M1 to M7 obstructed except the top's M7 tracks, checked by `make check-abstract`), Liberty models at SS, TT and FF
 with a min library for each (compared with the flat block by `make check-liberty`), the SDC of each mode and the pin
-order. The integration notes are in `doc/integration.rst`, and run 17's views, the release's, are listed in `runs/17_views.rst`.
+order. The integration notes are in `doc/integration.rst`, and run 18's views, release 1.1's, are listed in
+`runs/18_views.rst`.
