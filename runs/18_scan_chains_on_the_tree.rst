@@ -179,8 +179,7 @@ router for about 30 minutes of its 99.7.
 
 With its wire allowance the chain of ``action_table.bank1`` came out 5.1 ps later than predicted, against 18.6 ps in
 run 17, and the trim had nothing to do. The seven tap moves landed +1.3 to +12.3 ps from their predictions
-(``tree[3].hi`` the largest). The reroute of the repair took 101.2 min, against 70.0 min in run 17, with the same
-number of passes.
+(``tree[3].hi`` the largest). The reroute of the repair took 101.2 min, against 70.0 min in run 17.
 
 Sign-off
 ========
@@ -202,7 +201,7 @@ Sign-off
 
 ``make views`` followed in the same build, with every stage current, and its checks passed
 (``runs/18_views.rst``). ``signoff run signoff/mandyas_acl.toml --release`` then passed on this build from the main
-checkout at commit 9663806, which holds this run's ``runs/signoff.csv``.
+checkout at commit 9663806, which holds this run's ``runs/signoff.csv``: 29 checks, the lock and the record included.
 
 Before and after
 ================
