@@ -2,37 +2,28 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
+file delete -force $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 
 # CONSTRAINTS AND PARASITICS OF THE ROUTED BLOCK
 # The port budgets are read again from the routed tree. Both corners get the
-# extracted parasitics, each by its own read_spef, since one read serves only
-# the first corner and left fast corner hold a few ps off.
+# parasitics that flow/extract.tcl wrote for the routed block, each by its
+# own read_spef, since one read serves only the first corner and left fast
+# corner hold a few ps off.
 set ::clock_tree_built 1
 read_sdc $::env(ACL_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-proc report_state { label } {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set slews [sta::max_slew_violation_count]
-  set caps [sta::max_capacitance_violation_count]
-  utl::info FLW 791 [format "%s: setup %.1f ps (%d endpoints), hold %.1f ps (%d endpoints), slew %d, capacitance %d" \
-    $label $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min] $slews $caps]
-  return [expr { $setup < 0 || $hold < 0 || $slews > 0 || $caps > 0 }]
-}
 
 source [file dirname $::env(ACL_FLOW_SDC)]/eco_sram_taps.tcl
 source [file dirname $::env(ACL_FLOW_SDC)]/eco_split.tcl
-set dirty [report_state "routed"]
+source [file dirname $::env(ACL_FLOW_SDC)]/eco_nets.tcl
+set dirty [eco_report_state "routed"]
 eco_taps::report_srams "routed"
 set late [eco_taps::late_srams]
 
@@ -55,6 +46,7 @@ if { !$dirty && [llength $late] == 0 && [dict size $slow_clock_nets] == 0 } {
   utl::info FLW 792 "nothing to repair, the routed database is kept"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   file copy -force $spef $::env(RESULTS_DIR)/5_4_eco.spef
+  eco_write_nets {} $::env(RESULTS_DIR)/5_4_eco_nets.txt
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
@@ -69,7 +61,7 @@ foreach inst [$block getInsts] {
 }
 set net_pins {}
 foreach net [$block getNets] {
-  dict set net_pins [$net getName] [llength [$net getITerms]]
+  dict set net_pins [$net getName] [eco_net_pins $net]
 }
 
 # REPAIR
@@ -211,61 +203,17 @@ check_placement -verbose
 
 set touched [eco_changed_nets $before $net_pins]
 utl::info FLW 793 "[dict size $touched] nets changed by the repair"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Every signal wire is destroyed and routed again on the guides. Routing
-# only the changed nets failed two ways in trials: with the guides of the
-# unchanged nets kept, the router laid every net over its own wires (1.5
-# million markers); with them cleared, it broke 15,000 untouched nets and
-# crashed (run 05).
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# Global routing may not rip up other nets to clear its overflow. The kept
+# wires fill much of its capacity, and without -allow_congestion its
+# incremental update destroys the wires of the nets in each overflowed gcell
+# (GlobalRouter::updateDirtyRoutes in the tool's source).
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# DETAILED ROUTE
-# The router takes the settings of the route stage.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-if { [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log] } {
-  repair_antennas
-  detailed_route {*}$route_args
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+# The predictions are read against the routed block by flow/eco_route.tcl.
+set stream [open $::env(RESULTS_DIR)/5_4_eco_predictions.txt w]
+dict for { name predicted } $eco_taps::predictions {
+  puts $stream [list $name $predicted]
 }
-if { ![design_is_routed] } {
-  error "the repair left unrouted nets"
-}
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-
-# TIMING AFTER THE REPAIR
-# The final stage reads this SPEF for its threshold-voltage swaps.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-report_state "repaired"
-set worst_clock_slew 0.0
-foreach pin [all_registers -clock_pins] {
-  set worst_clock_slew [expr { max($worst_clock_slew, [get_property $pin slew_max_rise]) }]
-}
-utl::info FLW 835 [format "repaired: worst register clock slew %.1f ps" $worst_clock_slew]
-eco_taps::report_srams "repaired"
-eco_taps::report_predictions
+close $stream
+eco_write_unrouted $touched 5_4_eco

@@ -11,34 +11,6 @@
 # their box until no group has more than 16, and each group gets a buffer at
 # its centre, so that no chain spans more than about a quarter of the column.
 
-# Nets changed by the repair: their cells are new, resized or moved, or their
-# pin count changed. Pin swaps, gate cloning and buffer removal would change
-# nets without changing cells, so flow/eco.tcl leaves them out of the repair.
-proc eco_changed_nets { before net_pins } {
-  set block [ord::get_db_block]
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if { [dict exists $before $name] && [dict get $before $name] eq $state } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if { ![$net isSpecial] && (![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]]) } {
-      dict set changed $name $net
-    }
-  }
-  return $changed
-}
-
 proc eco_centre { iterm } {
   set box [[$iterm getInst] getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]

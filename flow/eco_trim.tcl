@@ -2,20 +2,22 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_route.sdc
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
+file delete -force $::env(RESULTS_DIR)/5_5_trim_unrouted.odb
 
 # CONSTRAINTS AND PARASITICS OF THE REPAIRED BLOCK
 set ::clock_tree_built 1
 read_sdc $::env(ACL_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_5_trim_before.spef
-write_spef $spef
+# The repair stage wrote this SPEF after its database. The block is not
+# extracted here, since that would drop the router's patches from the wires
+# that the trim keeps (flow/extract.tcl).
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 source [file dirname $::env(ACL_FLOW_SDC)]/eco_sram_taps.tcl
+source [file dirname $::env(ACL_FLOW_SDC)]/eco_nets.tcl
 eco_taps::report_srams "repaired"
 
 # SRAM DELAY CHAINS AFTER THE REROUTE
@@ -85,54 +87,15 @@ dict for { name offset } [eco_taps::sram_offsets] {
 if { [dict size $touched] == 0 } {
   utl::info FLW 838 "no chain to trim, the repaired database is kept"
   file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
-  file copy -force $spef $::env(RESULTS_DIR)/5_4_eco.spef
+  file copy -force $spef $::env(RESULTS_DIR)/5_route.spef
+  eco_write_nets {} $::env(RESULTS_DIR)/5_5_trim_nets.txt
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
 
 # ROUTE AGAIN
-# Every signal wire is destroyed and routed again on the guides, as in the
-# repair stage. Routing only the joined net failed: with every other net's
-# wires kept, the router of run 17's first trim laid the nets over their own
-# wires (1,516,320 violations at 30% of its first pass) and was stopped.
-global_route -end_incremental
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_trim_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-if { [check_antennas -report_file $::env(REPORTS_DIR)/5_5_trim_antennas.log] } {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-if { ![design_is_routed] } {
-  error "the trim left unrouted nets"
-}
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-
-# TIMING AFTER THE TRIM
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-utl::info FLW 839 [format "trimmed: setup %.1f ps, hold %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-eco_taps::report_srams "trimmed"
+# Only the joined nets are routed again, by flow/eco_route.tcl, and every
+# other wire is kept.
+utl::info FLW 843 "[dict size $touched] nets changed by the trim"
+global_route -end_incremental -allow_congestion
+eco_write_unrouted $touched 5_5_trim

@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 # same wires. Extracting here would drop the router's patch shapes from the
 # database that the final report then writes (run 07 lost thousands so).
 # A swap changes no wire.
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
+set spef $::env(RESULTS_DIR)/5_route.spef
 if { ![file readable $spef] } {
   utl::error FLW 810 "no SPEF of the routed block at $spef"
 }

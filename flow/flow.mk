@@ -48,8 +48,9 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.mk flow/make_tracks.tcl f
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/place.mk flow/port_registers.tcl flow/scan_stitch.tcl flow/place_checks.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts.mk flow/set_rc.tcl flow/cts_macros.tcl flow/cts_repair.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/route.mk
-ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_sram_taps.tcl flow/eco_split.tcl
-TRIM_INPUTS = $(FLOW_STAMPS)/eco flow/eco_trim.tcl flow/eco_sram_taps.tcl
+ECO_INPUTS = $(FLOW_STAMPS)/route flow/extract.tcl flow/eco.tcl flow/eco_sram_taps.tcl flow/eco_split.tcl \
+  flow/eco_nets.tcl flow/eco_route.tcl
+TRIM_INPUTS = $(FLOW_STAMPS)/eco flow/eco_trim.tcl flow/eco_sram_taps.tcl flow/eco_nets.tcl flow/eco_route.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/trim flow/final_figures.tcl flow/final_vt.tcl
 
 # STAGES
@@ -72,20 +73,37 @@ cts: place
 route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),do-route,$(ORFS_HOLD))
 
+# Routing of the nets that the repair or the trim changed (flow/eco_route.tcl):
+# $(1) is the stage's file stem, $(2) the SPEF that it writes, $(3) its label.
+# A second session runs where the first left violations.
+eco_route_rounds = { test ! -f $(FLOW_RESULTS)/$(1)_unrouted.odb || { \
+  $(ORFS_HOLD) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_route \
+    ACL_ROUTE_ROUND=1 ACL_ROUTE_STEM=$(1) ACL_ROUTE_SPEF=$(2) ACL_ROUTE_LABEL=$(3) \
+  && { test ! -f $(FLOW_RESULTS)/$(1)_unrouted_again.odb || $(ORFS_HOLD) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+    RUN_LOG_NAME_STEM=$(1)_route_again ACL_ROUTE_ROUND=2 ACL_ROUTE_STEM=$(1) ACL_ROUTE_SPEF=$(2) ACL_ROUTE_LABEL=$(3); }; }; }
+
 # Repair on the extracted parasitics of the routed block, written back as
 # 5_route.odb and kept as 5_4_eco.odb for the trim. It reads the router's own
-# 5_3_fillcell.odb, so it can run again without routing again.
+# 5_3_fillcell.odb, so it can run again without routing again. The routed
+# block is extracted (flow/extract.tcl) and repaired (flow/eco.tcl), each in
+# a session of its own, and then the changed nets are routed again with
+# every other wire kept.
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(call run_stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ACL_EXTRACT_DB=5_3_fillcell.odb ACL_EXTRACT_SPEF=5_4_eco_before.spef \
+	  && $(ORFS_HOLD) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  && grep -q 'FLW-079[23]' $(FLOW_LOGS)/5_4_eco.log \
+	  && $(call eco_route_rounds,5_4_eco,5_4_eco.spef,repaired) \
 	  && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco.odb,$(ORFS_HOLD))
 
-# SRAM delay chains read again on the rerouted block (flow/eco_trim.tcl). It
-# reads 5_4_eco.odb and writes 5_route.odb, so it can run again alone.
+# SRAM delay chains read again on the repaired block (flow/eco_trim.tcl),
+# and the joined nets routed again (flow/eco_route.tcl). It reads 5_4_eco.odb
+# and writes 5_route.odb, so it can run again alone.
 trim: eco
 	@test -f $(FLOW_RESULTS)/5_4_eco.odb || { echo "trim: $(FLOW_RESULTS)/5_4_eco.odb is missing, run the eco stage"; exit 1; }
 	$(call run_stage,trim,$(TRIM_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_5_trim \
-	  && grep -q 'FLW-083[89]' $(FLOW_LOGS)/5_5_trim.log,$(ORFS_HOLD))
+	  && grep -q 'FLW-08\(37\|38\|43\)' $(FLOW_LOGS)/5_5_trim.log \
+	  && $(call eco_route_rounds,5_5_trim,5_route.spef,trimmed),$(ORFS_HOLD))
 
 # The final stage swaps LVT cells to SLVT where setup or slew still misses
 # (flow/final_vt.tcl, before the final report writes 6_final.*). The hook is

@@ -59,7 +59,8 @@ check-pin-order:
 check-own: check-scan-shift check-slvt-share check-withdrawn-absent check-clocks check-pin-order
 
 # SIGN-OFF RUN
-SIGNOFF_SCRIPTS += check-scan-shift check-slvt-share check-withdrawn-absent check-clocks check-pin-order hold-cells
+SIGNOFF_SCRIPTS += check-scan-shift check-slvt-share check-withdrawn-absent check-clocks check-pin-order hold-cells \
+  check-wires check-wires-bad
 signoff: export CHECK_STAGE = final
 
 # BAD INPUTS
@@ -108,3 +109,37 @@ check-pin-order-bad:
 
 check-own-tests: check-scan-shift-bad check-slvt-share-bad check-withdrawn-absent-bad check-clocks-bad \
   check-pin-order-bad
+
+# ROUTED WIRES KEPT BY THE REPAIR
+# Each signal and clock net's wire in the router's database is compared with
+# the one after the repair and the trim, as a set of shapes. The nets that
+# those stages list as changed, and the nets that they add or remove, may
+# differ. Of the others, at least WIRES_MIN_KEPT percent must keep their
+# wires exactly.
+WIRES_BEFORE ?= $(FLOW_RESULTS)/5_3_fillcell.odb
+WIRES_AFTER ?= $(FLOW_RESULTS)/5_route.odb
+WIRES_LISTS ?= $(FLOW_RESULTS)/5_4_eco_nets.txt $(FLOW_RESULTS)/5_5_trim_nets.txt
+WIRES_WORK ?= $(CHECK_WORK)/wires
+WIRES_MIN_KEPT ?= 99.0
+WIRES_ENV = $(CHECK_ENV) WIRES_BEFORE=$(WIRES_BEFORE) WIRES_WORK=$(WIRES_WORK)
+
+.PHONY: check-wires check-wires-bad
+
+check-wires:
+	@mkdir -p $(WIRES_WORK)
+	cat $(WIRES_LISTS) > $(WIRES_WORK)/changed_nets.txt
+	$(WIRES_ENV) WIRES_AFTER=$(WIRES_AFTER) WIRES_CHANGED=$(WIRES_WORK)/changed_nets.txt WIRES_MIN_KEPT=$(WIRES_MIN_KEPT) \
+	  scripts/compare_wires.tcl
+
+# The bad copy is made from the router's database at run time: one port
+# net's longest segment moves by a track, and no net is listed as changed.
+# One net of 84,000 stays inside the 99% limit, so the case runs at 100%.
+WIRES_MOVE_NET ?= axi_aresetn
+
+check-wires-bad: FLOW_TESTS = $(OWN_TESTS)
+
+check-wires-bad:
+	$(call expect_failure,check-wires-bad,\
+	  $(WIRES_ENV) WIRES_MOVE_NET=$(WIRES_MOVE_NET) WIRES_MIN_KEPT=100 scripts/compare_wires.tcl,\
+	  "wires: moved $(WIRES_MOVE_NET)'s" "wires:   $(WIRES_MOVE_NET) .* 2 shapes differ" \
+	  "wires: FAIL .* of untouched nets kept their wires. limit 100%")

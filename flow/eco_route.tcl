@@ -1,0 +1,293 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set stem $::env(ACL_ROUTE_STEM)
+set round $::env(ACL_ROUTE_ROUND)
+if { $round == 1 } {
+  file delete -force $::env(RESULTS_DIR)/${stem}_unrouted_again.odb
+  close [open $::env(RESULTS_DIR)/${stem}_freed.txt w]
+  load_design ${stem}_unrouted.odb ${stem}_unrouted.sdc
+} else {
+  load_design ${stem}_unrouted_again.odb ${stem}_unrouted.sdc
+}
+source /opt/signoff/sdc.tcl
+source [file dirname $::env(ACL_FLOW_SDC)]/eco_nets.tcl
+source [file dirname $::env(ACL_FLOW_SDC)]/eco_sram_taps.tcl
+set block [ord::get_db_block]
+
+# ROUTING OF THE CHANGED NETS
+# The nets that the repair or the trim changed have no wires. Every other
+# routed net is held as a special net while the router runs: its wire is
+# detached and copied into special boxes, which the router reads as fixed
+# shapes of that net, and the wire is attached again afterwards, as it was.
+# The router writes back only regular nets, and it destroys the wire of any
+# other net that still has one. With the kept nets as routed regular nets
+# instead, the router took the block as routed and swept every gcell in its
+# first pass to route the few nets without wires, which took 23 minutes and
+# 38 GB, as long as the full route's first pass.
+
+set nets {}
+set lists [list $::env(RESULTS_DIR)/${stem}_nets.txt]
+if { $round == 2 } {
+  lappend lists $::env(RESULTS_DIR)/${stem}_freed.txt
+}
+foreach list $lists {
+  set stream [open $list]
+  foreach name [split [read $stream] \n] {
+    if { $name ne "" && [set net [$block findNet $name]] ne "NULL" } {
+      dict set nets $name $net
+    }
+  }
+  close $stream
+}
+
+# Any other net without wires is routed too, so it is named.
+set bare {}
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if { [$net isSpecial] || $type eq "POWER" || $type eq "GROUND" } {
+    continue
+  }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+    continue
+  }
+  if { [$net getWire] eq "NULL" && ![dict exists $nets [$net getName]] } {
+    lappend bare [$net getName]
+  }
+}
+utl::info FLW 841 "[dict size $nets] changed nets to route, [llength $bare] other nets without wires"
+if { [llength $bare] > 0 } {
+  utl::warn FLW 842 "nets without wires that were not changed: [lrange $bare 0 9]"
+}
+
+# Shapes of a net's wire: {layer x1 y1 x2 y2} for a segment or a patch,
+# {via x y} for a via. Segments and vias are read by the database's own
+# shape function; a patch is stored as offsets from the point before it.
+proc wire_shapes { wire } {
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set path_start 1
+  set layer NULL
+  set point {}
+  while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    set id [$decoder getJunctionId]
+    if { $opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+         || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE } {
+      set path_start 1
+      set layer [$decoder getLayer]
+    } elseif { $opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT } {
+      if { $opcode == $odb::dbWireDecoder_POINT } {
+        set point [$decoder getPoint]
+      } else {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      }
+      if { !$path_start } {
+        set shape [$wire getShape $id]
+        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      set path_start 0
+    } elseif { $opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA } {
+      set shape [$wire getShape $id]
+      if { [$shape getTechVia] ne "NULL" } {
+        lappend shapes [list [$shape getTechVia] {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list [$shape getVia] {*}[$shape getViaXY]]
+      }
+      set layer [$decoder getLayer]
+      set path_start 0
+    } elseif { $opcode == $odb::dbWireDecoder_RECT } {
+      lassign $point x y
+      set offsets {}
+      for { set index 0 } { $index < 4 } { incr index } {
+        lappend offsets [$wire getData [expr { $id + $index }]]
+      }
+      lassign $offsets x1 y1 x2 y2
+      lappend shapes [list $layer [expr { $x + $x1 }] [expr { $y + $y1 }] [expr { $x + $x2 }] [expr { $y + $y2 }]]
+    }
+  }
+  return $shapes
+}
+
+# The router reads a special box as a path along one side with the other
+# side as its width, halved about the centre line, so the width must be even.
+# A box whose sides are both odd is laid as two overlapping boxes one unit
+# narrower. The shape type is COREWIRE, since the router extends a box of
+# type NONE by half its width at both ends.
+proc hold_box { swire layer x1 y1 x2 y2 } {
+  set dx [expr { $x2 - $x1 }]
+  set dy [expr { $y2 - $y1 }]
+  if { $dy % 2 == 0 && ($dx >= $dy || $dx % 2) } {
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE 1 $dy
+  } elseif { $dx % 2 == 0 } {
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE 2 $dx
+  } else {
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 [expr { $y2 - 1 }] COREWIRE 1 [expr { $dy - 1 }]
+    odb::dbSBox_create $swire $layer $x1 [expr { $y1 + 1 }] $x2 $y2 COREWIRE 1 [expr { $dy - 1 }]
+  }
+}
+
+# The held nets' guides are cleared, since the router rejects a special net
+# with guides (DRT-0218).
+proc hold_routed_nets {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [set wire [$net getWire]] eq "NULL" } {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+      if { [llength $shape] == 3 } {
+        odb::dbSBox_create $swire {*}$shape COREWIRE
+      } else {
+        hold_box $swire {*}$shape
+      }
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire]
+  }
+  return $held
+}
+
+proc release_nets { held } {
+  foreach entry $held {
+    lassign $entry net wire
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# The router takes the settings of the route stage, and the access points
+# that flow/eco_nets.tcl stored.
+proc route_unrouted { stem iterations } {
+  set start [clock seconds]
+  set held [hold_routed_nets]
+  utl::info FLW 844 "[llength $held] routed nets held as special nets in [expr { [clock seconds] - $start }] s"
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1 -no_pin_access]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  if { $iterations ne "" } {
+    lappend route_args -droute_end_iter $iterations
+  } else {
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  }
+  detailed_route {*}$route_args
+  release_nets $held
+}
+
+# A violation that only a kept wire can clear stays with every pass: after
+# five passes on run 18's repair, 77 remained, 57 of them M2 shorts, and the
+# count fell by a few a pass. So the first session stops after five passes.
+# Where violations remain, the nets that they name lose their wires, the kept
+# ones among them are listed as freed, and a second session routes them with
+# the changed nets again.
+if { $round == 1 } {
+  route_unrouted $stem 4
+} else {
+  route_unrouted ${stem}_again ""
+}
+set freed {}
+set report $::env(REPORTS_DIR)/${stem}[expr { $round == 1 ? "" : "_again" }]_drc.rpt
+set markers 0
+set stream [open $report]
+foreach line [split [read $stream] \n] {
+  if { [string match "violation type:*" $line] } {
+    incr markers
+  }
+  if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+    foreach source $sources {
+      if { [string match net:* $source] } {
+        dict set freed [string range $source 4 end] 1
+      }
+    }
+  }
+}
+close $stream
+utl::info FLW 846 "round $round: $markers violations left, on [dict size $freed] nets"
+if { $markers > 0 && $round == 1 } {
+  set stream [open $::env(RESULTS_DIR)/${stem}_freed.txt w]
+  foreach name [lsort [dict keys $freed]] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if { ![dict exists $nets $name] } {
+      puts $stream $name
+    }
+  }
+  close $stream
+  orfs_write_db $::env(RESULTS_DIR)/${stem}_unrouted_again.odb
+  exit
+}
+if { $markers > 0 } {
+  utl::warn FLW 847 "$markers routing violations left after the second round"
+}
+
+# ANTENNAS
+# As in the route stage. A net that the repair breaks loses its wire and is
+# routed again the same way.
+if { [check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log] } {
+  repair_antennas
+  set count 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr count
+    }
+  }
+  utl::info FLW 845 "$count nets routed again after antenna repair"
+  route_unrouted ${stem}_antennas ""
+  check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+}
+if { ![design_is_routed] } {
+  error "$stem left unrouted nets"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# TIMING AFTER ROUTING
+# The database is written before the block is extracted, since extraction
+# drops the router's patches from the wires in memory (run 07).
+set ::clock_tree_built 1
+read_sdc $::env(ACL_FLOW_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/$::env(ACL_ROUTE_SPEF)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set label $::env(ACL_ROUTE_LABEL)
+eco_report_state $label
+set worst_clock_slew 0.0
+foreach pin [all_registers -clock_pins] {
+  set worst_clock_slew [expr { max($worst_clock_slew, [get_property $pin slew_max_rise]) }]
+}
+utl::info FLW 835 [format "%s: worst register clock slew %.1f ps" $label $worst_clock_slew]
+eco_taps::report_srams $label
+set predictions $::env(RESULTS_DIR)/${stem}_predictions.txt
+if { [file exists $predictions] } {
+  set stream [open $predictions]
+  foreach line [split [read $stream] \n] {
+    if { [llength $line] == 2 } {
+      dict set eco_taps::predictions {*}$line
+    }
+  }
+  close $stream
+  eco_taps::report_predictions
+}
