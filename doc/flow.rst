@@ -39,11 +39,11 @@ paths relative to it. The work folder is ``build/flow``.
      - global route with repair, detailed route, filler cells
    * - ``make eco``
      - ``5_route.odb`` (rewritten), ``5_4_eco.odb``
-     - clock and timing repair on the extracted routed block, every signal net routed again
+     - clock and timing repair on the extracted routed block, then only the changed nets routed again
    * - ``make trim``
      - ``5_route.odb`` (rewritten)
-     - SRAM delay chains shortened where they landed late, then every signal net routed again; otherwise the
-       repaired database is kept
+     - SRAM delay chains shortened where they landed late and the joined nets routed again; otherwise the repaired
+       database is kept
    * - ``make final``
      - ``6_final.odb``, ``6_final.gds``, ``6_final.spef``
      - metal fill, final report, GDS
@@ -342,8 +342,8 @@ Global routing repairs timing at both corners from its own parasitics, with setu
 capacitance 10% inside their limits. Run 05 lost 9 ps of setup from global route to the extracted routed block, and
 60 pins crossed the slew limit there. Detailed routing and filler cells follow in the stock scripts.
 
-``make eco`` (``flow/eco.tcl``) then reads the router's database, extracts it with the platform's rules and reads that
-SPEF for each corner in turn. It then reads each SRAM's clock against the earliest ``clk`` register that drives its
+``make eco`` (``flow/eco.tcl``) then reads the router's database and the SPEF that ``flow/extract.tcl`` extracts from
+it with the platform's rules in a session of its own, once for each corner in turn. It then reads each SRAM's clock against the earliest ``clk`` register that drives its
 inputs (``flow/eco_sram_taps.tcl``). When nothing misses and every SRAM is clocked 15 to 50 ps before that register,
 the router's database file is kept as it is. Otherwise the clock buffer of each such SRAM, all found before the first
 move, moves its input to another net of the ungated ``clk`` tree. The SRAM's new clock is predicted from the extracted
@@ -379,7 +379,8 @@ margin (256 ps), run 12 left ``net16555`` (80 loads in a 41 um column) at 253.7 
 337.0 ps at FF. Over 402 nets that read more than 150 ps before the reroute, no load slew rose by more than that factor
 of 1.33, and 224 ps times 1.33 is 298 ps. Setup was repaired to +3 ps until run 12, whose worst endpoint came out of
 the reroute 11.7 ps lower. With both margins, run 13 came out of the reroute with no slew pin (worst 250.8 ps at FF)
-and setup at +10.3 ps. A moved buffer input has no wire in the session, and the extracted network of its new net
+and setup at +10.3 ps. These margins were set while the stage routed every net again after the repair, and they are
+kept, although the nets that the repair does not change now keep their wires and parasitics. A moved buffer input has no wire in the session, and the extracted network of its new net
 does not include it, so the repair does not see the load that the stub adds to that net. In run 10 the clock gate of
 ``tree[1]`` on ``delaynet_1_clk``, which took ``tree[1].hi``'s buffer, kept its arrival in the repair's view and came
 out 4.2 ps later after the reroute, and two scan inputs behind it that the repair had left at +5 ps ended at -2.0 ps
@@ -396,14 +397,45 @@ load: run 08's ``net28079`` (64 loads over 43 um) came out of the reroute at 329
 routed database, the matching net (61 loads) read 94 ps without wire and 186 ps on the estimate; split, its groups
 read 56 ps, and setup went from -0.4 to +0.7 ps (a trial session on a copy, run 09's settings). In run 09 the split
 took 24 columns of 25 to 118 loads apart with 124 buffers, and the rerouted block had no slew pin at any corner.
-Unchanged cells are locked while the new and resized ones are legalized. Every signal wire is then destroyed and the
-block is routed again on fresh guides, which takes about as long as the first detailed route. Routing only the changed
-nets failed two ways. With the guides of the other nets kept, the router laid every net over its own wires (1.5
-million markers on run 04). With them cleared, it broke 15,000 untouched nets and crashed (run 05). The repaired
-database replaces ``5_route.odb`` and the final stage reads it. It is written before the block is extracted again,
-because ``extract_parasitics`` drops the router's patch shapes from the wires in memory: run 07 wrote its database
-after that extraction and lost thousands of them (corner spacing and V1 enclosure at sign-off). The stage reads
-``5_3_fillcell.odb``, so it can run again without routing again.
+Unchanged cells are locked while the new and resized ones are legalized. The nets that the repair changed (a new,
+resized or moved cell on them, or another set of pins) then lose their wires, and only they are routed again. Every
+other wire is kept as it was. Global routing ends its incremental run with ``-allow_congestion``: the kept wires use
+much of its capacity, and in the tool's source its incremental update otherwise destroys the wires of the nets in
+each overflowed gcell. The repair's session then finds the access points of every pin, with every net regular, and
+writes the block with the changed nets unrouted (``5_4_eco_unrouted.odb``) and their names (``5_4_eco_nets.txt``).
+
+A session of its own (``flow/eco_route.tcl``) routes them. Each kept net is held as a special net while the router
+runs: its wire is detached from the net, and its segments, vias and patches are copied into special boxes, which the
+router reads as fixed shapes of that net and never moves. The router runs on the stored access points
+(``-no_pin_access``), and the wires are then attached again, unchanged, and the boxes removed. The wires are detached
+because the router, when it writes its result, destroys the wire of every net that is not regular and routed by it.
+A violation that only a kept wire can clear stays from pass to pass, so each session but the last of four stops after
+five passes. Where violations remain, the nets named in them lose their wires, the kept ones among them are listed as
+freed (``5_4_eco_freed.txt``), and the next session routes them with the changed nets again, on the guides that the
+first session saved (holding a net clears its guides). A freed net counts as a changed wire in ``make check-wires``
+below. Where the fourth session still leaves violations, every signal wire is destroyed and the block is routed again
+on its guides, as until release 1.1. The antenna check and repair follow as in the route stage, and then fill
+and the supplies. The repaired database replaces ``5_route.odb``, and the final stage reads it. It is written before
+the block is extracted again, because ``extract_parasitics`` drops the router's patch shapes from the wires in memory:
+run 07 wrote its database after that extraction and lost thousands of them (corner spacing and V1 enclosure at
+sign-off). For the same reason the routed block is extracted for the repair in a session of its own
+(``flow/extract.tcl``), since the repair's session keeps those wires. The stage reads ``5_3_fillcell.odb``, so it can
+run again without routing again.
+
+Until release 1.1 the stage destroyed every signal wire and routed the block again on its guides, which took as long
+as the first detailed route (101 minutes in run 18). Three ways of keeping the other wires failed before the one
+above, and ``runs/19_eco_routing.rst`` records them. With the kept nets as routed regular nets the router takes the
+block as routed and routes only the nets without wires in its first passes, but it sweeps every gcell in each pass:
+on run 18's repair its first pass took 23 minutes and 38 GB and left 5,575 violations that the kept wires blocked.
+With the kept nets special but their own access search in the session, the router stopped on DRT-0300 while writing
+the access points back. Runs 05 and 17 had failed in the same setting without ``-allow_congestion``, probably by the
+wires that global routing destroyed, which was not reproduced.
+
+``make check-wires`` (``scripts/compare_wires.tcl``, run by ``make signoff``) compares every signal and clock net's
+wire in ``5_3_fillcell.odb`` with the one in ``5_route.odb``, as an unordered set of segments, vias and patches. The
+nets in the repair's and the trim's lists may differ, and so may nets that exist in only one database. Of the other
+nets at least 99% must keep their wires exactly, and the script names the worst that do not. ``make
+check-wires-bad`` moves one segment of one port net by a track in a copy of the router's database and must fail.
 
 Two more clock repairs come after the SRAM moves and before the repair of slew and timing. An SRAM still clocked more
 than 50 ps before its earliest driver, because no free tap predicted 10 to 40 ps, gets a chain of ``BUFx8`` in front of
@@ -425,14 +457,12 @@ driver where 14.1 ps before was predicted. Each buffer is now counted at its del
 difference seen on that one chain, so that the trim normally finds nothing to do. ``make trim`` (``flow/eco_trim.tcl``)
 reads the repaired block again, extracted, and takes
 buffers off the clock buffer's end of a chain whose SRAM is clocked less than 10 ps before its earliest driver, as many
-as bring it nearest to 20 ps before on the chain's extracted delays. It then routes every signal net again on the
-guides, as the repair does. Routing only the net that the clock buffer joined, with every other wire kept, failed as
-in run 04: the router laid the kept nets over their own wires (1,516,320 violations at 30% of its first pass). Where
-no chain needs a change the repaired database is kept.
+as bring it nearest to 20 ps before on the chain's extracted delays. The joined nets are then routed again as in the
+repair stage, with every other wire kept. Where no chain needs a change the repaired database is kept.
 
-The reroute gives new parasitics, which the stage does not repair again, since one more reroute takes about 100
-minutes. The final stage therefore times the filled block once more before its report (``flow/final_vt.tcl``,
-``PRE_FINAL_REPORT_TCL``), on the SPEF that the repair stage extracted from the same wires, and, where setup misses
+The changed nets' new wires give new parasitics, which the stage does not repair again, since that would take one
+more repair session and routing. The final stage therefore times the filled block once more before its report (``flow/final_vt.tcl``,
+``PRE_FINAL_REPORT_TCL``), on the SPEF that the repair or the trim extracted from the same wires (``5_route.spef``), and, where setup misses
 by less than 2 ps of margin or a pin is over its slew limit, swaps LVT cells on those paths and those pins' drivers
 for their SLVT twins, which share footprint and pins and need no new placement or routing. Registers, clock gates,
 clock tree cells and SRAMs are left alone. A round that takes hold below 2 ps, and below where it stood, at either

@@ -1,17 +1,50 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stem $::env(ACL_ROUTE_STEM)
 set round $::env(ACL_ROUTE_ROUND)
+set last_round $::env(ACL_ROUTE_LAST_ROUND)
 if { $round == 1 } {
-  file delete -force $::env(RESULTS_DIR)/${stem}_unrouted_again.odb
+  file delete -force $::env(RESULTS_DIR)/${stem}_unrouted_again.odb $::env(RESULTS_DIR)/${stem}_route_every_net
   close [open $::env(RESULTS_DIR)/${stem}_freed.txt w]
+  load_design ${stem}_unrouted.odb ${stem}_unrouted.sdc
+} elseif { $round eq "full" } {
   load_design ${stem}_unrouted.odb ${stem}_unrouted.sdc
 } else {
   load_design ${stem}_unrouted_again.odb ${stem}_unrouted.sdc
+  file delete -force $::env(RESULTS_DIR)/${stem}_unrouted_again.odb
 }
 source /opt/signoff/sdc.tcl
 source [file dirname $::env(ACL_FLOW_SDC)]/eco_nets.tcl
 source [file dirname $::env(ACL_FLOW_SDC)]/eco_sram_taps.tcl
 set block [ord::get_db_block]
+
+# Guides of the given nets from the guides that the first session wrote,
+# since holding a net clears its guides and a freed net needs them again.
+# read_guides clears the guides of every net that its file leaves out, so it
+# runs once a session, for every net that the session routes.
+proc restore_guides { names } {
+  if { [llength $names] == 0 } {
+    return
+  }
+  set wanted {}
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set stem $::env(ACL_ROUTE_STEM)
+  set input [open $::env(RESULTS_DIR)/${stem}_guides.txt]
+  set output [open $::env(RESULTS_DIR)/${stem}_guides_restored.txt w]
+  set keep 0
+  while { [gets $input line] >= 0 } {
+    if { [llength $line] == 1 && $line ne "(" && $line ne ")" } {
+      set keep [dict exists $wanted $line]
+    }
+    if { $keep } {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+  read_guides $::env(RESULTS_DIR)/${stem}_guides_restored.txt
+}
 
 # ROUTING OF THE CHANGED NETS
 # The nets that the repair or the trim changed have no wires. Every other
@@ -26,7 +59,7 @@ set block [ord::get_db_block]
 
 set nets {}
 set lists [list $::env(RESULTS_DIR)/${stem}_nets.txt]
-if { $round == 2 } {
+if { $round > 1 } {
   lappend lists $::env(RESULTS_DIR)/${stem}_freed.txt
 }
 foreach list $lists {
@@ -53,7 +86,16 @@ foreach net [$block getNets] {
     lappend bare [$net getName]
   }
 }
-utl::info FLW 841 "[dict size $nets] changed nets to route, [llength $bare] other nets without wires"
+set unrouted 0
+dict for { name net } $nets {
+  if { [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    incr unrouted
+  }
+}
+utl::info FLW 841 "$unrouted listed nets to route, [llength $bare] other nets without wires"
+if { $round == 1 } {
+  write_guides $::env(RESULTS_DIR)/${stem}_guides.txt
+}
 if { [llength $bare] > 0 } {
   utl::warn FLW 842 "nets without wires that were not changed: [lrange $bare 0 9]"
 }
@@ -164,6 +206,15 @@ proc route_unrouted { stem iterations } {
   set start [clock seconds]
   set held [hold_routed_nets]
   utl::info FLW 844 "[llength $held] routed nets held as special nets in [expr { [clock seconds] - $start }] s"
+  if { $::env(ACL_ROUTE_ROUND) > 1 } {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+      if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+        lappend names [$net getName]
+      }
+    }
+    restore_guides $names
+  }
   set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1 -no_pin_access]
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args OR_SEED -or_seed 1
@@ -181,21 +232,41 @@ proc route_unrouted { stem iterations } {
   release_nets $held
 }
 
-# A violation that only a kept wire can clear stays with every pass: after
-# five passes on run 18's repair, 77 remained, 57 of them M2 shorts, and the
-# count fell by a few a pass. So the first session stops after five passes.
-# Where violations remain, the nets that they name lose their wires, the kept
-# ones among them are listed as freed, and a second session routes them with
-# the changed nets again.
-if { $round == 1 } {
-  route_unrouted $stem 4
+proc route_every_net { stem } {
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route {*}$route_args
+}
+
+# A violation that only a kept wire can clear stays from pass to pass:
+# after five passes on run 18's repair, 77 remained, 57 of them M2 shorts,
+# and the count fell by a few a pass. So each session but the last stops
+# after five passes. Where violations remain, the nets that they name lose
+# their wires, the kept ones among them are listed as freed, and the next
+# session routes them with the changed nets again.
+
+if { $round eq "full" } {
+  route_every_net ${stem}_full
+} elseif { $round < $last_round } {
+  route_unrouted ${stem}_$round 4
 } else {
-  route_unrouted ${stem}_again ""
+  route_unrouted ${stem}_$round ""
 }
 set freed {}
-set report $::env(REPORTS_DIR)/${stem}[expr { $round == 1 ? "" : "_again" }]_drc.rpt
 set markers 0
-set stream [open $report]
+set stream [open $::env(REPORTS_DIR)/${stem}_${round}_drc.rpt]
 foreach line [split [read $stream] \n] {
   if { [string match "violation type:*" $line] } {
     incr markers
@@ -210,11 +281,11 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 utl::info FLW 846 "round $round: $markers violations left, on [dict size $freed] nets"
-if { $markers > 0 && $round == 1 } {
-  set stream [open $::env(RESULTS_DIR)/${stem}_freed.txt w]
+if { $markers > 0 && $round ne "full" && $round < $last_round } {
+  set stream [open $::env(RESULTS_DIR)/${stem}_freed.txt a]
   foreach name [lsort [dict keys $freed]] {
     set net [$block findNet $name]
-    if { $net eq "NULL" } {
+    if { $net eq "NULL" || [$net isSpecial] } {
       continue
     }
     if { [$net getWire] ne "NULL" } {
@@ -228,8 +299,16 @@ if { $markers > 0 && $round == 1 } {
   orfs_write_db $::env(RESULTS_DIR)/${stem}_unrouted_again.odb
   exit
 }
+# Where the last session still leaves violations, the block is routed as
+# until release 1.1: every signal wire is destroyed and the changed block is
+# routed again on its guides, in a session of its own.
+if { $markers > 0 && $round ne "full" } {
+  utl::warn FLW 847 "$markers routing violations left after round $round, every net is routed again"
+  close [open $::env(RESULTS_DIR)/${stem}_route_every_net w]
+  exit
+}
 if { $markers > 0 } {
-  utl::warn FLW 847 "$markers routing violations left after the second round"
+  utl::warn FLW 849 "$markers routing violations left after routing every net again"
 }
 
 # ANTENNAS

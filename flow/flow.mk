@@ -75,12 +75,20 @@ route: cts
 
 # Routing of the nets that the repair or the trim changed (flow/eco_route.tcl):
 # $(1) is the stage's file stem, $(2) the SPEF that it writes, $(3) its label.
-# A second session runs where the first left violations.
+# Each session but the last stops after five passes and, where it left
+# violations, frees the nets that they name for the next one. Where the last
+# leaves violations, every signal net is routed again.
+ECO_ROUTE_ROUNDS = 4
+eco_route = $(ORFS_HOLD) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ACL_ROUTE_STEM=$(1) ACL_ROUTE_SPEF=$(2) \
+  ACL_ROUTE_LABEL=$(3) ACL_ROUTE_LAST_ROUND=$(ECO_ROUTE_ROUNDS)
 eco_route_rounds = { test ! -f $(FLOW_RESULTS)/$(1)_unrouted.odb || { \
-  $(ORFS_HOLD) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_route \
-    ACL_ROUTE_ROUND=1 ACL_ROUTE_STEM=$(1) ACL_ROUTE_SPEF=$(2) ACL_ROUTE_LABEL=$(3) \
-  && { test ! -f $(FLOW_RESULTS)/$(1)_unrouted_again.odb || $(ORFS_HOLD) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-    RUN_LOG_NAME_STEM=$(1)_route_again ACL_ROUTE_ROUND=2 ACL_ROUTE_STEM=$(1) ACL_ROUTE_SPEF=$(2) ACL_ROUTE_LABEL=$(3); }; }; }
+  $(call eco_route,$(1),$(2),$(3)) ACL_ROUTE_ROUND=1 RUN_LOG_NAME_STEM=$(1)_route_1 \
+  && for round in $$(seq 2 $(ECO_ROUTE_ROUNDS)); do \
+    test ! -f $(FLOW_RESULTS)/$(1)_unrouted_again.odb \
+    || $(call eco_route,$(1),$(2),$(3)) ACL_ROUTE_ROUND=$$round RUN_LOG_NAME_STEM=$(1)_route_$$round || exit 1; \
+  done \
+  && { test ! -f $(FLOW_RESULTS)/$(1)_route_every_net \
+    || $(call eco_route,$(1),$(2),$(3)) ACL_ROUTE_ROUND=full RUN_LOG_NAME_STEM=$(1)_route_full; }; }; }
 
 # Repair on the extracted parasitics of the routed block, written back as
 # 5_route.odb and kept as 5_4_eco.odb for the trim. It reads the router's own
