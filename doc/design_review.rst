@@ -163,7 +163,7 @@ Closure and hand-off findings
 =============================
 
 A reading of the records, layout pictures, flow scripts and integration notes at the end of run 13 gave the cases
-below, run 14 added C5 and C6, run 15 added C7, and run 16 added C8 and C9. Rows C1 to C9 concern closure, rows H1 to H4 the hand-off views. Figures name the run
+below, run 14 added C5 and C6, run 15 added C7, and run 16 added C8 and C9 and run 19 added C10. Rows C1 to C10 concern closure, rows H1 to H4 the hand-off views. Figures name the run
 that measured them.
 
 .. list-table::
@@ -301,6 +301,18 @@ that measured them.
      - run 17: clock check passes, ``action_table.bank1`` 15.6 ps before its earliest driver, every SRAM 6.0 to
        47.3 ps before; run 18: three buffers predicted 20.2 ps early, landed 15.2 ps early, and the trim kept the
        repaired block
+   * - C10
+     - release 1.1 (run 18): the repair after routing destroys every signal wire and routes the block again, 101.2
+       of its 114 min in a build of 4 h 56 min, so any later fix costs a full route and moves every wire
+     - minor
+     - Only the nets that the repair changed are routed again (``flow/eco_route.tcl``): every other routed net is held
+       as a special net, its wire detached and its shapes copied into special boxes, while the router runs on stored
+       access points, and the wire is attached again afterwards. Violations left after five passes free the nets that
+       they name for a further session, up to four, and only if the fourth leaves violations is every net routed
+       again. The routed block is extracted in a session of its own, since extraction drops patches from the wires
+       in memory. ``make check-wires`` counts the nets whose wires changed
+     - run 19 (trials on run 18's routed block, ``runs/19_eco_routing.rst``); a build from an empty folder with this
+       flow has not been run. Open
    * - H1
      - the LEF gave the exact shapes of every layer, so a top router saw every free track of M1 to M7 over the block;
        read on run 13's LEF, its merged obstructions blocked 362 of the top's M7 tracks and covered 744 pin shapes

@@ -10,7 +10,7 @@ if { $round == 1 } {
   load_design ${stem}_unrouted.odb ${stem}_unrouted.sdc
 } else {
   load_design ${stem}_unrouted_again.odb ${stem}_unrouted.sdc
-  file delete -force $::env(RESULTS_DIR)/${stem}_unrouted_again.odb
+  file rename -force $::env(RESULTS_DIR)/${stem}_unrouted_again.odb $::env(RESULTS_DIR)/${stem}_unrouted_$round.odb
 }
 source /opt/signoff/sdc.tcl
 source [file dirname $::env(ACL_FLOW_SDC)]/eco_nets.tcl
@@ -305,6 +305,7 @@ if { $markers > 0 && $round ne "full" && $round < $last_round } {
 if { $markers > 0 && $round ne "full" } {
   utl::warn FLW 847 "$markers routing violations left after round $round, every net is routed again"
   close [open $::env(RESULTS_DIR)/${stem}_route_every_net w]
+  orfs_write_db $::env(RESULTS_DIR)/${stem}_partial.odb
   exit
 }
 if { $markers > 0 } {
