@@ -5,14 +5,15 @@ help:
 	@echo "make place        placement, scan stitch, detailed placement, 3_place.odb"
 	@echo "make cts          clock trees, SRAM and clock gate taps, repair, 4_cts.odb"
 	@echo "make route        global and detailed routing, 5_route.odb"
-	@echo "make eco          repair on the extracted routed block, 5_route.odb again"
-	@echo "make trim         SRAM delay chains read again on the rerouted block, 5_route.odb"
+	@echo "make eco          repair on the extracted routed block, changed nets routed again, 5_route.odb"
+	@echo "make trim         SRAM delay chains read again on the repaired block, 5_route.odb"
 	@echo "make final        fill, final report and GDS, 6_final.*"
 	@echo "make views        hand-off views of the routed block, build/views/"
 	@echo "make views-only   the same views and their checks from VIEWS_RESULTS, no flow"
 	@echo "make shift-power  vectorless shift-mode power at TT of VIEWS_RESULTS"
 	@echo "make signoff      every stage, then signoff and the own checks"
 	@echo "make hold-cells   hold cells of the final block by stage, class, area and power"
+	@echo "make check-wires  nets whose wires the repair and the trim changed, against the router's"
 	@echo "make ci           the CI checks"
 
 include flow/flow.mk

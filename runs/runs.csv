@@ -60,3 +60,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 18,b2f15c0,eco,15.6,,4.7,,0,,repair after routing 114 min: 7 SRAM taps moved (landed +1.3 to +12.3 ps from prediction); action_table.bank1 behind 3 BUFx8 (predicted 20.2 ps early; landed 15.2 ps early); 5 register clock nets split; reroute 101.2 min (peak 39.5 GB)
 18,b2f15c0,trim,15.6,,4.7,,0,,no chain to trim; the repaired database kept (3 min)
 18,b2f15c0,final,15.6,0,4.7,,0,12975,sign-off (SS setup; FF hold): SIGNOFF PASS; own checks pass (clk 258.4 to 322.2 ps; skew 63.7 ps; SRAMs 7.5 to 50.0 ps before their drivers); port skew 46.6 ps at FF; 2657 hold cells (359 on scan inputs); make signoff 4 h 56 min; views: check-abstract and check-liberty pass (within 1.6 ps)
+19a,8a62ce9,eco,,,,,5575,,trial on run 18's routed block: the repair (775 nets changed) then detailed_route with every kept net a routed regular net; first pass 23.0 min at 38.4 GB left 5575 violations; second pass at 40% after 9.3 min with 4185; stopped
+19b,8a62ce9,eco,,,,,90,,trial: kept nets held as special nets; one joined net routed in 59 s with every other wire kept; the repair's 775 nets: repair session 8.6 min (pin access 4.3 min); first routing session 5 passes 22.8 min (peak 29.5 GB) left 90 violations on 130 nets; second session stuck at 3 violations to pass 46 (stopped); 62 kept nets freed
+19c,805df04,eco,,,,,1,,trial from 19b's second-session input with guides restored: session 2 10.1 min 14 violations on 20 nets; session 3 4.3 min 3 on 6; session 4 at 1 violation from pass 5 to pass 19 (stopped)

@@ -1,0 +1,200 @@
+===========================================================
+Run 19: the repair after routing routes only its own nets
+===========================================================
+
+Release 1.1 routed the block twice. After the full detailed route (99.7 min in run 18) the repair after routing
+destroyed every signal wire and routed the block again on its guides (101.2 min of its 114). Run 19 replaces that
+second route by routing only the nets that the repair changed, and keeps every other wire as it was. All the trials
+below ran on run 18's routed database (``5_3_fillcell.odb`` of the build at b2f15c0), at 8 threads unless stated, and
+they repeat the same repair: 7 SRAM taps moved, one delay chain of three ``BUFx8``, 5 register clock nets split, 177
+slew buffers in 133 nets, 209 buffers that split 60 columns of loads, 5 setup buffers, 15 threshold swaps and 40 hold
+buffers, which change 775 nets (``FLW-0793``).
+
+Why the kept nets were routed again
+===================================
+
+In a new session that has loaded a routed database the router reads every routed regular net as routed, and its
+first three passes then route only the nets without wires (``RipUpMode::INCR`` in ``FlexDR::main``, read in the tool's
+source). Two trials of a single joined net (a ``BUFx2`` removed and its load joined to its input net), one with the
+other nets' guides kept and one with them cleared, both reached 20% of the first pass without a violation at 4
+threads. So the failures of runs 05 and 17 were not the router's reading of the kept wires. The likeliest cause, from
+the tool's source and not reproduced here, is global routing: without ``-allow_congestion``, its incremental update
+destroys the wires of the nets in every overflowed gcell, and the kept wires fill most of its capacity.
+
+Three ways of keeping the wires failed before the one that the flow now uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what ran
+     - tool's lines
+     - outcome
+   * - 1
+     - the repair, then ``detailed_route`` with every kept net as a routed regular net
+     - pin access 4:31; ``Completing 100% with 5047 violations``, first pass 00:23:01, peak 38,386 MB;
+       ``Number of violations = 5575``; second pass at 40% after 9:16 with 4,185
+     - stopped. The router sweeps every gcell in each pass, as long as the full route's first pass (26.5 min), and
+       the kept wires, which it may not move in the first three passes, block the new ones
+   * - 2
+     - kept nets held as special nets (their shapes as special boxes), guides kept
+     - ``[ERROR DRT-0218] Guide is not connected to design for net _042086_``
+     - the router rejects a special net with guides; they are cleared since
+   * - 3
+     - as 2, guides of the held nets cleared, the router's own pin access
+     - ``[ERROR DRT-0300] Preferred access point is not found``, after the route had ended with 0 violations
+     - pin access skips the pins of special nets, and the router then stops while writing the access points back.
+       Reading the writer in the tool's source also showed that it destroys the wire of every net but FIXED ones
+       before it writes its own, so a held net's wire would have been lost
+
+The flow
+========
+
+The repair's session (``flow/eco.tcl``) now ends with ``global_route -end_incremental -allow_congestion``, destroys
+the changed nets' wires, runs ``pin_access`` with every net regular, and writes ``5_4_eco_unrouted.odb`` and the list
+``5_4_eco_nets.txt``. A session of its own (``flow/eco_route.tcl``) then holds every routed net as a special net: its
+wire is detached from the net, its segments, vias and patches are copied into special boxes of type ``COREWIRE`` (a
+box of type NONE is read half a width longer at each end), and its guides are cleared. ``detailed_route
+-no_pin_access`` routes the changed nets on the stored access points, and the wires are attached again. On the
+joined net of the first trials the route took 59 s, with 0 violations, and all 84,518 other nets kept their wires
+exactly (the trial compared each net's encoded wire).
+
+The routed block used to be extracted in the repair's session. ``extract_parasitics`` drops the router's patch shapes
+from the wires in memory (run 07), which a database whose wires are kept would carry into the GDS, so the block is now
+extracted in a session of its own (``flow/extract.tcl``) and the repair reads the SPEF.
+
+On the repair's 775 nets the first session did not reach 0 violations. The rest were mostly shorts and end-of-line
+spacing on M2 and M3, between new wires and kept ones near the new cells' pins, and the count fell slowly:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 3100.     (first pass, 9:21, 27.8 GB)
+   [INFO DRT-0199]   Number of violations = 586.      (second pass, 10:00)
+   [INFO DRT-0199]   Number of violations = 339.
+   [INFO DRT-0199]   Number of violations = 113.
+   [INFO DRT-0199]   Number of violations = 90.
+   [INFO DRT-0199]   Number of violations = 81.
+   [INFO DRT-0199]   Number of violations = 77.        57 of them M2 shorts
+
+So each session but the last stops after five passes and frees the nets that the remaining violations name: a kept
+one among them loses its wire and is listed in ``5_4_eco_freed.txt``, and the next session routes them with the
+changed nets. Two faults showed in the second session and were fixed: a held net's guides are cleared, so a freed net
+had none and the router skipped it without a word, and ``read_guides``, which now restores them from the guides that
+the first session wrote, clears the guides of every net that its file leaves out. From the third session on, every
+kept net with a shape within 0.3 um of a violation left by the session before is freed too, since the last few sat
+where a kept wire or a VDD strap left a changed net no room (an M2 short of ``beat_data[365]`` and ``net22476``, and
+``eco_split_net_22683`` against VDD on M3, after the third session of a trial).
+
+Sessions after the first
+========================
+
+Trial 19c started from the second session's input of 19b (the repair, its first routing session and the 62 kept nets
+that it freed), with the guides restored:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - nets routed
+     - passes (violations after each)
+     - time of the route
+     - left
+   * - 1 (19b)
+     - 775 changed, 2 more without wires (``_010116_`` and ``net13436``, which lost their wires in the repair's
+       session without a change of pins; the cause was not found)
+     - 3100, 586, 339, 113, 90
+     - 22.8 min, peak 29.5 GB; hold 62 s
+     - 90 on 130 nets
+   * - 2
+     - 121 (62 kept ones freed)
+     - 593, 118, 82, 19, 14
+     - 10.1 min, peak 18.8 GB; hold 83 s
+     - 14 on 20 nets
+   * - 3
+     - 19
+     - 113, 16, 7, 3, 3
+     - 4.3 min
+     - 3 on 6 nets
+   * - 4
+     - 6
+     - 37, 9, 10, 7, 7, 1, then 1 in every pass to the 19th
+     - stopped at the 19th pass
+     - 1
+
+Each session makes room for the nets it frees by moving them, but their neighbours stay fixed, so the freed nets bring
+new violations of their own, and the count does not reach zero. A trial that also freed every kept net with a shape
+within 0.3 um of a violation left by the session before (239 nets around 14 violations) was worse: its third session
+began with 1,610 violations and ended with 2. The flow keeps the plain sessions, and where the fourth leaves
+violations it routes every signal net again, as release 1.1 did, so a block with a stubborn violation costs both
+routings.
+
+Kept wires
+==========
+
+``make check-wires`` on release 1.1 (run 18: ``5_3_fillcell.odb`` against ``5_route.odb``, no list, so only the 468 nets
+that exist in one database count as changed):
+
+.. code-block:: text
+
+   wires: 84640 nets compared, 468 changed by the repair (468 differ, 468 in one database only), 84172 untouched
+          (39995 kept their wires, 47.51%) in 56 s
+   wires:   net16394                                   1074 shapes differ (529, 545)
+   wires: FAIL 47.51% of untouched nets kept their wires, limit 99.0%
+
+``make check-wires-bad``, on a copy of the router's database with one segment of ``axi_aresetn`` moved by a track:
+
+.. code-block:: text
+
+   wires: 84172 nets compared, 0 changed by the repair (0 differ, 0 in one database only), 84172 untouched
+          (84171 kept their wires, 99.99%) in 44 s
+   wires:   axi_aresetn                                   2 shapes differ (1, 1)
+   wires: FAIL 99.99% of untouched nets kept their wires, limit 100%
+
+The bad case runs at a 100% limit, since one moved net of 84,172 passes the 99% limit. In the trials every net
+that the router did not route was attached again from its own wire object, so its wire is the same by construction;
+the freed kept nets (62, 20 and 6 in 19c's sessions) are the only kept nets whose wires change, about 0.1% of them.
+RESULTS-19D
+
+Before and after
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 18 (release 1.1)
+     - run 19 trials
+   * - nets routed again by the repair
+     - every signal net (47.51% of the untouched ones came out unchanged)
+     - 777 in the first session; 88 kept nets freed in 19c's later sessions
+   * - extraction for the repair
+     - in the repair's session
+     - 1.0 min, a session of its own
+   * - repair session
+     - 12.8 min (to the reroute)
+     - 8.6 min, with 4.3 min of pin access
+   * - routing after the repair
+     - 101.2 min, peak 39.5 GB
+     - first session 22.8 min (29.5 GB), then 10.1 and 4.3 min, fourth session not finished
+   * - setup at SS, hold at FF, port skew, SRAM clocks, hold cells
+     - +15.6 ps, +4.7 ps, 46.6 ps, 7.5 to 50.0 ps early, 2,657
+     - not measured: no trial reached a routed block without violations, so none went on to the trim, the final
+       stage and sign-off
+
+What was not run or not checked
+===============================
+
+* No ``make signoff`` ran with the new routing, from an empty build folder or otherwise, so release 1.2, its views and
+  the sign-off figures are still to come. A build from an empty folder was started at 8a62ce9 and stopped in its
+  global route, once the trials showed that the sessions after the first did not converge.
+* The fallback that routes every net again (``ACL_ROUTE_ROUND=full``) has not run. It repeats the commands of release
+  1.1's repair stage.
+* No layout picture was drawn, since no trial reached a final database.
+* The trim's route (``5_5_trim``) has not run, since the trim kept the repaired block in every run so far.
+* The antenna path after the held routing has not run: no run has found an antenna violation after routing.
+* The held nets are read by the router as fixed special shapes, without their non-default rules, so a new wire next to
+  a clock net keeps the default spacing from it, not the clock rule's.
+* The first routing session's 23-minute cost comes from the 775 nets that the repair changes, most of them from the
+  30% slew margin (177 buffers in 133 nets) and the 60 column splits (209 buffers). Those margins were set while the
+  repair routed every net again, and the kept nets now keep their parasitics. Whether smaller margins would keep the
+  sign-off figures was not tried.

@@ -111,6 +111,15 @@ allowance (4.65 ps a buffer) rests on one chain. The clean build took 4 h 56 min
 passes took 99.7 and 101.2 min. Power is unchanged at 111.9 mW: the hold cells that went were on scan links, which the
 functional workload hardly toggles.
 
+Routing after the repair (run 19, in progress toward release 1.2): the repair after routing now routes only the nets
+that it changed and keeps every other wire (`flow/eco_route.tcl`, design review C10). The kept nets are held as
+special nets while the router runs, violations left after five passes free the nets that they name for a further
+session, and where the fourth session still leaves violations every net is routed again as in release 1.1. On run 18's
+routed block the first session took 22.8 min for the repair's 775 nets, against 101.2 min for routing every net, and
+the sessions after it had not reached zero violations in the trials of `runs/19_eco_routing.rst`, so the 20 min
+target for this routing is not met. `make check-wires` counts the kept wires. A `make signoff` from an empty build
+folder with this flow, release 1.2 and its views have not been run yet; the figures above are release 1.1's.
+
 Hand-off views (`make views`, or `make views-only` on a routed database): GDS, routed netlist, SPEF, the abstract LEF
 (M1 to M7 obstructed except the top's M7 tracks, checked by `make check-abstract`), Liberty models at SS, TT and FF
 with a min library for each (compared with the flat block by `make check-liberty`), the SDC of each mode and the pin
