@@ -68,8 +68,9 @@ foreach net [$block getNets] {
 # SRAMs clocked after, just before or far before their earliest driver move
 # their clock buffer's input first (flow/eco_sram_taps.tcl). Then slew and capacitance,
 # then setup and hold at both corners together.
-# The reroute that follows moves every wire, so slew is repaired to 30% under
-# the limit (224 ps of 320) and capacitance to 20% under it. At a 5% margin
+# Slew is repaired to 30% under the limit (224 ps of 320) and capacitance to
+# 20% under it. The margins were set while every wire was routed again after
+# the repair, and they are kept now that only the changed nets are. At a 5% margin
 # run 08 came out of the reroute with 12 slew pins. At 20% (256 ps) run 12
 # came out with 22 pins at FF, all on net16555, an unchanged net of 80 loads
 # in a 41 um column, which read 253.7 ps before the reroute and 337.0 ps
@@ -92,8 +93,8 @@ utl::info FLW 831 "[eco_taps::delay_early_srams $late] SRAM clock buffers delaye
 # across the longer side of its loads' box, and the driver and a copy of it
 # fed from the same net each go to the centre of one half. Both halves keep
 # the depth of tree that the builder balanced. On run 16's final block SS read
-# 2 to 6% above TT on these pins, and the reroute that follows moves every
-# clock wire. On run 16's routed block the worst register of that net read
+# 2 to 6% above TT on these pins, and the split nets are routed afterwards.
+# On run 16's routed block the worst register of that net read
 # 77.8 ps at SS.
 set clock_splits 0
 dict for { name entry } $slow_clock_nets {

@@ -20,10 +20,9 @@ source [file dirname $::env(ACL_FLOW_SDC)]/eco_sram_taps.tcl
 source [file dirname $::env(ACL_FLOW_SDC)]/eco_nets.tcl
 eco_taps::report_srams "repaired"
 
-# SRAM DELAY CHAINS AFTER THE REROUTE
+# SRAM DELAY CHAINS AFTER ROUTING
 # The repair after routing times an SRAM's new delay chain with an allowance
-# for its wire fitted to one chain, and the reroute then moves every clock
-# wire. In run 17, timed without wire, action_table.bank1 was predicted
+# for its wire fitted to one chain, before the chain's nets are routed. In run 17, timed without wire, action_table.bank1 was predicted
 # 14.1 ps before its earliest driver behind 4 BUFx8 and landed 4.5 ps after
 # it, which the clock check fails. Here each chain is read on the
 # extracted block, and an SRAM that is clocked less than 10 ps before its

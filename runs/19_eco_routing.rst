@@ -117,9 +117,9 @@ that it freed), with the guides restored:
      - 3 on 6 nets
    * - 4
      - 6
-     - 37, 9, 10, 7, 7, 1, then 1 in every pass to the 19th
-     - stopped at the 19th pass
-     - 1
+     - 37, 9, 10, 7, 7, 1, then 1 in every pass to the 64th
+     - 12.6 min for the session
+     - 1 on 2 nets
 
 Each session makes room for the nets it frees by moving them, but their neighbours stay fixed, so the freed nets bring
 new violations of their own, and the count does not reach zero. A trial that also freed every kept net with a shape
@@ -152,8 +152,31 @@ that exist in one database count as changed):
 
 The bad case runs at a 100% limit, since one moved net of 84,172 passes the 99% limit. In the trials every net
 that the router did not route was attached again from its own wire object, so its wire is the same by construction;
-the freed kept nets (62, 20 and 6 in 19c's sessions) are the only kept nets whose wires change, about 0.1% of them.
-RESULTS-19D
+the freed kept nets are the only kept nets whose wires change.
+
+Trial 19d ran the same four sessions again at d2997d2, which keeps the partial database where the last session leaves
+violations. It came out as 19c, pass for pass, and ended on the one violation that the first trials had also left:
+
+.. code-block:: text
+
+   [INFO FLW-0846] round 4: 1 violations left, on 2 nets
+   [WARNING FLW-0847] 1 routing violations left after round 4, every net is routed again
+   violation type: Short
+           srcs: net:beat_data\[365\] net:net22476
+           bbox = (22.2430, 84.0060) - (22.3430, 84.0240) on Layer M2
+
+``scripts/compare_wires.tcl`` on that partial database against the router's, with the repair's 775 nets listed:
+
+.. code-block:: text
+
+   wires: 84640 nets compared, 775 changed by the repair (764 differ, 468 in one database only), 83865 untouched
+          (83794 kept their wires, 99.91%) in 41 s
+   wires:   net17934                                    634 shapes differ (307, 327)
+   wires: passed, 99.91% of untouched nets kept their wires, limit 99.0%
+
+The 71 untouched nets that differ are the 69 kept nets that the later sessions freed and the two that lost their wires
+in the repair's session. With the one violation left, the flow would go on to route every net again, and none of this
+would survive.
 
 Before and after
 ================
@@ -166,7 +189,7 @@ Before and after
      - run 19 trials
    * - nets routed again by the repair
      - every signal net (47.51% of the untouched ones came out unchanged)
-     - 777 in the first session; 88 kept nets freed in 19c's later sessions
+     - 777 in the first session; 69 kept nets freed in the later sessions
    * - extraction for the repair
      - in the repair's session
      - 1.0 min, a session of its own
@@ -175,7 +198,11 @@ Before and after
      - 8.6 min, with 4.3 min of pin access
    * - routing after the repair
      - 101.2 min, peak 39.5 GB
-     - first session 22.8 min (29.5 GB), then 10.1 and 4.3 min, fourth session not finished
+     - sessions of 24.4, 12.2, 5.7 and 12.6 min (19b and 19d, load and hold included), 1 violation left; first
+       session's route 22.8 min at 29.5 GB
+   * - untouched nets that keep their wires
+     - 47.51%
+     - 99.91% after the fourth session (19d)
    * - setup at SS, hold at FF, port skew, SRAM clocks, hold cells
      - +15.6 ps, +4.7 ps, 46.6 ps, 7.5 to 50.0 ps early, 2,657
      - not measured: no trial reached a routed block without violations, so none went on to the trim, the final

@@ -43,6 +43,7 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | coverage | 90% of lines and branches, in CI from RTL freeze | 100% lines, 99.3% branches; mutants 28 of 30 and 20 of 20 | `make bench` |
 | hold cells | at most 1,000 on scan inputs and 3,500 in all | 359 on scan inputs, 2,657 in all (270.9 um2) | run 18 |
 | build time | `make signoff` from an empty build folder within 5 h at 8 threads | 4 h 56 min | run 18 |
+| wires kept by the repair after routing | own target: at least 99% of the nets that the repair did not change keep their wires; that routing within 20 min | 47.51% (every net routed again, 101.2 min); 99.91% with the new routing but one violation left after 55 min, not signed off | run 18; trial 19d |
 
 ## Releases
 
@@ -115,9 +116,10 @@ Routing after the repair (run 19, in progress toward release 1.2): the repair af
 that it changed and keeps every other wire (`flow/eco_route.tcl`, design review C10). The kept nets are held as
 special nets while the router runs, violations left after five passes free the nets that they name for a further
 session, and where the fourth session still leaves violations every net is routed again as in release 1.1. On run 18's
-routed block the first session took 22.8 min for the repair's 775 nets, against 101.2 min for routing every net, and
-the sessions after it had not reached zero violations in the trials of `runs/19_eco_routing.rst`, so the 20 min
-target for this routing is not met. `make check-wires` counts the kept wires. A `make signoff` from an empty build
+routed block the first session routed the repair's 775 nets in 22.8 min, against 101.2 min for routing every net,
+and after four sessions (55 min in all) 99.91% of the untouched nets kept their wires, against 47.51% in release 1.1;
+but one M2 short was still left, which would send the flow on to route every net again
+(`runs/19_eco_routing.rst`). The 20 min target for this routing is not met. `make check-wires` counts the kept wires. A `make signoff` from an empty build
 folder with this flow, release 1.2 and its views have not been run yet; the figures above are release 1.1's.
 
 Hand-off views (`make views`, or `make views-only` on a routed database): GDS, routed netlist, SPEF, the abstract LEF
