@@ -253,34 +253,132 @@ proc route_every_net { stem } {
 # A violation that only a kept wire can clear stays from pass to pass:
 # after five passes on run 18's repair, 77 remained, 57 of them M2 shorts,
 # and the count fell by a few a pass. So each session but the last stops
-# after five passes. Where violations remain, the nets that they name lose
-# their wires, the kept ones among them are listed as freed, and the next
-# session routes them with the changed nets again.
+# early: the first after five passes, since each of its passes sweeps the
+# block (1 to 10 min a pass in trial 19d), the later ones after ten, since
+# after their first two passes a pass took 5 to 30 s there. Where
+# violations remain, the nets that they name lose their wires, the kept
+# ones among them are listed as freed, and the next session routes them
+# with the changed nets again.
 
 if { $round eq "full" } {
   route_every_net ${stem}_full
-} elseif { $round < $last_round } {
+} elseif { $round == 1 && $round < $last_round } {
   route_unrouted ${stem}_$round 4
+} elseif { $round < $last_round } {
+  route_unrouted ${stem}_$round 9
 } else {
   route_unrouted ${stem}_$round ""
 }
-set freed {}
-set markers 0
-set stream [open $::env(REPORTS_DIR)/${stem}_${round}_drc.rpt]
-foreach line [split [read $stream] \n] {
-  if { [string match "violation type:*" $line] } {
-    incr markers
+
+# The violations of a session's report: a list of {sources bbox}, with the
+# box in database units.
+proc read_markers { path } {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set markers {}
+  set sources {}
+  set stream [open $path]
+  foreach line [split [read $stream] \n] {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      continue
+    }
+    if { [regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2] } {
+      lappend markers [list $sources [lmap value [list $x1 $y1 $x2 $y2] { expr { round($value * $units) } }]]
+      set sources {}
+    } elseif { [string match "violation type:*" $line] } {
+      set sources {}
+    } elseif { [string trim $line] ne "" } {
+      close $stream
+      error "unparsed line in $path: $line"
+    }
   }
-  if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
-    foreach source $sources {
-      if { [string match net:* $source] } {
-        dict set freed [string range $source 4 end] 1
+  close $stream
+  return $markers
+}
+
+proc boxes_touch { a b margin } {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr { $ax2 + $margin >= $bx1 && $bx2 + $margin >= $ax1 && $ay2 + $margin >= $by1 && $by2 + $margin >= $ay1 }
+}
+
+# Signal nets, clock nets left out, with a wire shape or a pin within
+# margin of one of the boxes.
+proc nets_near { boxes margin } {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN TIEOFF} } {
+      continue
+    }
+    foreach it [$net getITerms] {
+      set bbox [[$it getInst] getBBox]
+      set pin [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+      foreach box $boxes {
+        if { [boxes_touch $pin $box $margin] } {
+          dict set found [$net getName] 1
+        }
+      }
+    }
+    if { [dict exists $found [$net getName]] || [set wire [$net getWire]] eq "NULL" } {
+      continue
+    }
+    foreach shape [wire_shapes $wire] {
+      if { [llength $shape] == 3 } {
+        lassign $shape via x y
+        set shape_box [list $x $y $x $y]
+      } else {
+        set shape_box [lrange $shape 1 4]
+      }
+      foreach box $boxes {
+        if { [boxes_touch $shape_box $box $margin] } {
+          dict set found [$net getName] 1
+          break
+        }
+      }
+      if { [dict exists $found [$net getName]] } {
+        break
       }
     }
   }
+  return [dict keys $found]
 }
-close $stream
-utl::info FLW 846 "round $round: $markers violations left, on [dict size $freed] nets"
+
+set markers [read_markers $::env(REPORTS_DIR)/${stem}_${round}_drc.rpt]
+set freed {}
+foreach marker $markers {
+  foreach source [lindex $marker 0] {
+    if { [string match net:* $source] } {
+      dict set freed [string range $source 4 end] 1
+    }
+  }
+}
+utl::info FLW 846 "round $round: [llength $markers] violations left, on [dict size $freed] nets"
+# A violation that stands where one stood after the session before was left
+# with its nets free and routed again. In trial 19d one short between a
+# freed net and a repair buffer's output stood through three sessions and 64
+# passes: the kept wires around it left the router no other track. The
+# signal nets with a pin or a wire within 1 um of such a violation are freed
+# too.
+if { [llength $markers] > 0 && $round ne "full" && $round > 1 && $round < $last_round } {
+  set margin [expr { [$block getDbUnitsPerMicron] }]
+  set before [read_markers $::env(REPORTS_DIR)/${stem}_[expr { $round - 1 }]_drc.rpt]
+  set standing {}
+  foreach marker $markers {
+    foreach old $before {
+      if { [boxes_touch [lindex $marker 1] [lindex $old 1] 0] } {
+        lappend standing [lindex $marker 1]
+        break
+      }
+    }
+  }
+  if { [llength $standing] > 0 } {
+    set near [nets_near $standing $margin]
+    foreach name $near {
+      dict set freed $name 1
+    }
+    utl::info FLW 848 "[llength $standing] violations stand from round [expr { $round - 1 }]: [llength $near] nets within 1 um of them freed"
+  }
+}
+set markers [llength $markers]
 if { $markers > 0 && $round ne "full" && $round < $last_round } {
   set stream [open $::env(RESULTS_DIR)/${stem}_freed.txt a]
   foreach name [lsort [dict keys $freed]] {

@@ -75,10 +75,12 @@ route: cts
 
 # Routing of the nets that the repair or the trim changed (flow/eco_route.tcl):
 # $(1) is the stage's file stem, $(2) the SPEF that it writes, $(3) its label.
-# Each session but the last stops after five passes and, where it left
-# violations, frees the nets that they name for the next one. Where the last
-# leaves violations, every signal net is routed again.
-ECO_ROUTE_ROUNDS = 4
+# Each session but the last stops after five passes (the first) or ten (the
+# others) and, where it left violations, frees the nets that they name for
+# the next one, with the nets near any violation that stands from the
+# session before. Where the last leaves violations, every signal net is
+# routed again.
+ECO_ROUTE_ROUNDS = 5
 eco_route = $(ORFS_HOLD) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ACL_ROUTE_STEM=$(1) ACL_ROUTE_SPEF=$(2) \
   ACL_ROUTE_LABEL=$(3) ACL_ROUTE_LAST_ROUND=$(ECO_ROUTE_ROUNDS)
 eco_route_rounds = { test ! -f $(FLOW_RESULTS)/$(1)_unrouted.odb || { \
