@@ -307,9 +307,9 @@ that measured them.
      - minor
      - Only the nets that the repair changed are routed again (``flow/eco_route.tcl``): every other routed net is held
        as a special net, its wire detached and its shapes copied into special boxes, while the router runs on stored
-       access points, and the wire is attached again afterwards. Violations left after five passes free the nets that
-       they name for a further session, up to four, and only if the fourth leaves violations is every net routed
-       again. The routed block is extracted in a session of its own, since extraction drops patches from the wires
+       access points, and the wire is attached again afterwards. Violations left after a session free the nets that
+       they name for a further session, up to five, with every signal net within 1 um of a violation that stands
+       from the session before, and only if the fifth leaves violations is every net routed again. The routed block is extracted in a session of its own, since extraction drops patches from the wires
        in memory. ``make check-wires`` counts the nets whose wires changed
      - run 19 (trials on run 18's routed block, ``runs/19_eco_routing.rst``); a build from an empty folder with this
        flow has not been run. Open

@@ -409,12 +409,17 @@ runs: its wire is detached from the net, and its segments, vias and patches are 
 router reads as fixed shapes of that net and never moves. The router runs on the stored access points
 (``-no_pin_access``), and the wires are then attached again, unchanged, and the boxes removed. The wires are detached
 because the router, when it writes its result, destroys the wire of every net that is not regular and routed by it.
-A violation that only a kept wire can clear stays from pass to pass, so each session but the last of four stops after
-five passes. Where violations remain, the nets named in them lose their wires, the kept ones among them are listed as
-freed (``5_4_eco_freed.txt``), and the next session routes them with the changed nets again, on the guides that the
-first session saved (holding a net clears its guides). A freed net counts as a changed wire in ``make check-wires``
-below. Where the fourth session still leaves violations, every signal wire is destroyed and the block is routed again
-on its guides, as until release 1.1. The antenna check and repair follow as in the route stage, and then fill
+A violation that only a kept wire can clear stays from pass to pass, so each session but the last of five stops early,
+the first after five passes and the others after ten. Each pass of the first sweeps the whole block, while after
+their first two passes the later sessions take seconds a pass. Where violations remain, the nets named in them lose
+their wires, the kept ones among them are listed as freed (``5_4_eco_freed.txt``), and the next session routes them
+with the changed nets again, on the guides that the first session saved (holding a net clears its guides). A
+violation whose box touches one that the session before left is standing: both its nets were free and the router
+still found no room, because kept wires filled every track near it. Every signal net with a pin or a wire shape
+within 1 um of a standing violation is then freed as well (``FLW-0848``), clock nets excepted. In trial 19e this
+cleared an M2 short at a repair buffer's output that four sessions and 64 passes had left. A freed net counts as a
+changed wire in ``make check-wires`` below. Where the fifth session still leaves violations, every signal wire is
+destroyed and the block is routed again on its guides, as until release 1.1. The antenna check and repair follow as in the route stage, and then fill
 and the supplies. The repaired database replaces ``5_route.odb``, and the final stage reads it. It is written before
 the block is extracted again, because ``extract_parasitics`` drops the router's patch shapes from the wires in memory:
 run 07 wrote its database after that extraction and lost thousands of them (corner spacing and V1 enclosure at

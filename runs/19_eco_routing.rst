@@ -80,10 +80,7 @@ So each session but the last stops after five passes and frees the nets that the
 one among them loses its wire and is listed in ``5_4_eco_freed.txt``, and the next session routes them with the
 changed nets. Two faults showed in the second session and were fixed: a held net's guides are cleared, so a freed net
 had none and the router skipped it without a word, and ``read_guides``, which now restores them from the guides that
-the first session wrote, clears the guides of every net that its file leaves out. From the third session on, every
-kept net with a shape within 0.3 um of a violation left by the session before is freed too, since the last few sat
-where a kept wire or a VDD strap left a changed net no room (an M2 short of ``beat_data[365]`` and ``net22476``, and
-``eco_split_net_22683`` against VDD on M3, after the third session of a trial).
+the first session wrote, clears the guides of every net that its file leaves out.
 
 Sessions after the first
 ========================
@@ -124,8 +121,8 @@ that it freed), with the guides restored:
 Each session makes room for the nets it frees by moving them, but their neighbours stay fixed, so the freed nets bring
 new violations of their own, and the count does not reach zero. A trial that also freed every kept net with a shape
 within 0.3 um of a violation left by the session before (239 nets around 14 violations) was worse: its third session
-began with 1,610 violations and ended with 2. The flow keeps the plain sessions, and where the fourth leaves
-violations it routes every signal net again, as release 1.1 did, so a block with a stubborn violation costs both
+began with 1,610 violations and ended with 2. Until 5efb217 the flow kept the plain sessions, and where the fourth left
+violations it routed every signal net again, as release 1.1 did, so a block with a stubborn violation cost both
 routings.
 
 Kept wires
@@ -177,6 +174,56 @@ violations. It came out as 19c, pass for pass, and ended on the one violation th
 The 71 untouched nets that differ are the 69 kept nets that the later sessions freed and the two that lost their wires
 in the repair's session. With the one violation left, the flow would go on to route every net again, and none of this
 would survive.
+
+Freeing the neighbours of a standing violation
+==============================================
+
+The short that 19d could not clear lies on the first M2 track of the row that holds ``wire22478``, a ``BUFx2`` that
+the repair placed at (22.032, 83.970) um to drive ``net22476``. Its output is reached by a via at (22.257, 84.015),
+and the kept net ``beat_data[365]`` crossed the same track from x = 21.825 to 22.329 um to reach the flops
+``walker.first0_data[365]`` and ``walker.first1_data[365]`` in the two rows below. Both nets were free from the third
+session on, but every other track near them held a kept wire, so the router had nowhere to move either.
+
+Trial 19e started from the fourth session's input of 19d and also freed every signal net with a pin or a wire shape
+within 1 um of that violation: 96 more nets, 19 of them ``beat_data`` bits and 3 of them nets that the repair had
+changed and the first session had routed. The fourth session then routed 101 nets:
+
+.. code-block:: text
+
+   [INFO FLW-0841] 101 listed nets to route, 0 other nets without wires
+   [INFO FLW-0844] 84541 routed nets held as special nets in 47 s
+   [INFO DRT-0199]   Number of violations = 475.
+   [INFO DRT-0199]   Number of violations = 54.
+   [INFO DRT-0199]   Number of violations = 47.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 00:24:23, elapsed time = 00:03:50, memory = 12766.04 (MB), peak = 13853.95 (MB)
+   [INFO FLW-0846] round 4: 0 violations left, on 0 nets
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   [INFO FLW-0791] repaired: setup 18.0 ps (0 endpoints), hold 3.9 ps (0 endpoints), slew 0, capacitance 0
+   [INFO FLW-0835] repaired: worst register clock slew 43.3 ps
+
+The session took 7.5 min, with fill, the writing of ``5_route.odb``, extraction and the report. ``make check-wires``
+on its ``5_route.odb`` against the router's database, with the repair's 775 nets listed:
+
+.. code-block:: text
+
+   wires: 84640 nets compared, 775 changed by the repair (764 differ, 468 in one database only), 83865 untouched
+          (83707 kept their wires, 99.81%) in 32 s
+   wires:   net15806                                    755 shapes differ (330, 425)
+   wires: passed, 99.81% of untouched nets kept their wires, limit 99.0%
+
+The 158 untouched nets that differ are the freed ones and the two that lost their wires in the repair's session. The
+flow now does the same after any session but the last (5efb217): a violation whose box touches one left by the
+session before is standing, and the signal nets within 1 um of it, clock nets left out, are freed with the nets that
+the violations name (``FLW-0848``). The sessions grew to five, and those after the first stop after ten passes, since
+after their first two passes a pass took 5 to 30 s. On 19d's reports the rule would have fired after the third
+session, on the short above and on ``_002647_`` against VDD, which the fourth session of 19d cleared, and freed 192
+nets (the rule was run on that session's database and reports alone, without routing). In the flow it compares with
+the first session's report as well, which the 19b to 19d trials did not keep, so where it first fires in a build from
+an empty folder was not known before that build.
 
 Before and after
 ================
