@@ -225,6 +225,29 @@ nets (the rule was run on that session's database and reports alone, without rou
 the first session's report as well, which the 19b to 19d trials did not keep, so where it first fires in a build from
 an empty folder was not known before that build.
 
+The trim's route
+================
+
+Trial 19f ran the trim on 19e's repaired block at 5efb217, at 4 threads, with its thresholds opened for the trial
+only (a copy of ``flow/eco_trim.tcl`` that trims any chain of an SRAM within 60 ps and accepts a prediction within 40
+ps either side), since the trim of a normal build keeps the repaired block. It removed one buffer of
+``action_table.bank1``'s chain, and the routing sessions as ``make trim`` runs them routed the joined net:
+
+.. code-block:: text
+
+   [INFO FLW-0837] action_table.bank1.memory clocked -15.8 ps from its earliest driver: last 1 of 3 chain buffers removed, predicted -36.6 ps
+   [INFO FLW-0843] 1 nets changed by the trim
+   [INFO FLW-0841] 1 listed nets to route, 0 other nets without wires
+   [INFO FLW-0844] 84638 routed nets held as special nets in 46 s
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0846] round 1: 0 violations left, on 0 nets
+   [INFO FLW-0799] trimmed: action_table.bank1.memory clocked -36.3 ps from its earliest driver
+
+The trim's session took 7.9 min (6.3 of them the access points of every pin, at 4 threads) and the routing session 3.7
+min. ``scripts/compare_wires.tcl`` on the trimmed ``5_route.odb`` against the repaired one, with the trim's list: 84,638
+untouched nets, all of them with their wires kept (100.00%). This trial ran beside the placement and tree stages of run
+20.
+
 Before and after
 ================
 
@@ -264,7 +287,8 @@ What was not run or not checked
 * The fallback that routes every net again (``ACL_ROUTE_ROUND=full``) has not run. It repeats the commands of release
   1.1's repair stage.
 * No layout picture was drawn, since no trial reached a final database.
-* The trim's route (``5_5_trim``) has not run, since the trim kept the repaired block in every run so far.
+* The trim's route (``5_5_trim``) ran only in trial 19f, with the trim's thresholds opened for the trial, since the
+  trim kept the repaired block in every build so far.
 * The antenna path after the held routing has not run: no run has found an antenna violation after routing.
 * The held nets are read by the router as fixed special shapes, without their non-default rules, so a new wire next to
   a clock net keeps the default spacing from it, not the clock rule's.

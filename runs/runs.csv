@@ -65,3 +65,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 19c,805df04,eco,,,,,1,,trial from 19b's second-session input with guides restored: session 2 10.1 min 14 violations on 20 nets; session 3 4.3 min 3 on 6; session 4 at 1 violation from pass 5 to pass 19 (stopped)
 19d,d2997d2,eco,,,,,1,,19c again: sessions of 12.2 5.7 and 12.6 min; session 4 ran 64 passes and left 1 violation (M2 short beat_data[365] and net22476); its partial database keeps 99.91% of the untouched nets' wires (83794 of 83865); the flow would then route every net again
 19e,d2997d2,eco,18.0,,3.9,,0,,trial from 19d's fourth-session input with the 96 signal nets within 1 um of the standing M2 short also freed: 101 nets routed in 6 passes (475 54 47 9 9 0) in 3.8 min at 13.9 GB; session 7.5 min with fill and report; 0 antenna violations; 99.81% of untouched nets keep their wires (83707 of 83865); setup and hold are the flow's own report after the repair
+19f,5efb217,trim,18.0,,3.9,,0,,trial on 19e's repaired block with the trim's thresholds opened for the trial: one buffer of action_table.bank1's chain removed (predicted -36.6 ps; landed -36.3 ps); 1 net routed in one session with 0 violations (3.7 min); 100% of the other nets keep their wires; 4 threads beside run 20
