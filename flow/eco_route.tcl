@@ -271,14 +271,17 @@ if { $round eq "full" } {
 }
 
 # The violations of a session's report: a list of {sources bbox}, with the
-# box in database units.
+# box in database units. The sources are split as plain words, since a net
+# name keeps the backslashes of its escaped brackets (beat_data\[365\]) and
+# reading the line as a Tcl list would drop them.
 proc read_markers { path } {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set markers {}
   set sources {}
   set stream [open $path]
   foreach line [split [read $stream] \n] {
-    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+    if { [regexp {^\s*srcs:(.*)$} $line -> words] } {
+      set sources [regexp -all -inline {\S+} $words]
       continue
     }
     if { [regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2] } {
@@ -383,7 +386,10 @@ if { $markers > 0 && $round ne "full" && $round < $last_round } {
   set stream [open $::env(RESULTS_DIR)/${stem}_freed.txt a]
   foreach name [lsort [dict keys $freed]] {
     set net [$block findNet $name]
-    if { $net eq "NULL" || [$net isSpecial] } {
+    if { $net eq "NULL" } {
+      error "net $name of the routing report is not in the block"
+    }
+    if { [$net isSpecial] } {
       continue
     }
     if { [$net getWire] ne "NULL" } {
