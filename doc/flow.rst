@@ -414,10 +414,13 @@ the first after five passes and the others after ten. Each pass of the first swe
 their first two passes the later sessions take seconds a pass. Where violations remain, the nets named in them lose
 their wires, the kept ones among them are listed as freed (``5_4_eco_freed.txt``), and the next session routes them
 with the changed nets again, on the guides that the first session saved (holding a net clears its guides). A
-violation whose box touches one that the session before left is standing: both its nets were free and the router
-still found no room, because kept wires filled every track near it. Every signal net with a pin or a wire shape
-within 1 um of a standing violation is then freed as well (``FLW-0848``), clock nets excepted. In trial 19e this
-cleared an M2 short at a repair buffer's output that four sessions and 64 passes had left. A freed net counts as a
+violation whose box touches one that the session before left is standing, since routing its own nets again did not
+clear it. Every signal net with a pin or a wire shape within 1 um of a standing violation is then freed as well
+(``FLW-0848``), clock nets excepted. The nets are found by the names in the router's report, which keep the
+backslashes of escaped brackets (``beat_data\[365\]``). Until 610f684 the report's lines were read as Tcl lists,
+which drop them, so such a net was not found and stayed held without a message. That kept the M2 short of trials 19c
+and 19d through four sessions, and in run 20 it let a short between two clock nets reach the GDS. A name that is not
+in the block now stops the stage. A freed net counts as a
 changed wire in ``make check-wires`` below. Where the fifth session still leaves violations, every signal wire is
 destroyed and the block is routed again on its guides, as until release 1.1. The antenna check and repair follow as in the route stage, and then fill
 and the supplies. The repaired database replaces ``5_route.odb``, and the final stage reads it. It is written before

@@ -355,12 +355,9 @@ foreach marker $markers {
   }
 }
 utl::info FLW 846 "round $round: [llength $markers] violations left, on [dict size $freed] nets"
-# A violation that stands where one stood after the session before was left
-# with its nets free and routed again. In trial 19d one short between a
-# freed net and a repair buffer's output stood through three sessions and 64
-# passes: the kept wires around it left the router no other track. The
-# signal nets with a pin or a wire within 1 um of such a violation are freed
-# too.
+# A violation that stands where one stood after the session before was not
+# cleared by routing its own nets again, so the signal nets with a pin or a
+# wire within 1 um of it are freed too, to give the next session room.
 if { [llength $markers] > 0 && $round ne "full" && $round > 1 && $round < $last_round } {
   set margin [expr { [$block getDbUnitsPerMicron] }]
   set before [read_markers $::env(REPORTS_DIR)/${stem}_[expr { $round - 1 }]_drc.rpt]

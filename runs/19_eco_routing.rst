@@ -119,7 +119,8 @@ that it freed), with the guides restored:
      - 1 on 2 nets
 
 Each session makes room for the nets it frees by moving them, but their neighbours stay fixed, so the freed nets bring
-new violations of their own, and the count does not reach zero. A trial that also freed every kept net with a shape
+new violations of their own, and the count does not reach zero. Run 20 later showed that the nets whose names hold
+escaped brackets were never freed at all (next section), which kept the last violation of these trials. A trial that also freed every kept net with a shape
 within 0.3 um of a violation left by the session before (239 nets around 14 violations) was worse: its third session
 began with 1,610 violations and ended with 2. Until 5efb217 the flow kept the plain sessions, and where the fourth left
 violations it routed every signal net again, as release 1.1 did, so a block with a stubborn violation cost both
@@ -181,11 +182,14 @@ Freeing the neighbours of a standing violation
 The short that 19d could not clear lies on the first M2 track of the row that holds ``wire22478``, a ``BUFx2`` that
 the repair placed at (22.032, 83.970) um to drive ``net22476``. Its output is reached by a via at (22.257, 84.015),
 and the kept net ``beat_data[365]`` crossed the same track from x = 21.825 to 22.329 um to reach the flops
-``walker.first0_data[365]`` and ``walker.first1_data[365]`` in the two rows below. Both nets were free from the third
-session on, but every other track near them held a kept wire, so the router had nowhere to move either.
+``walker.first0_data[365]`` and ``walker.first1_data[365]`` in the two rows below. ``beat_data[365]`` was never
+freed. The sessions read each ``srcs:`` line of the router's report as a Tcl list, which drops the backslashes of
+the escaped brackets, so the name ``beat_data[365]`` was not found in the block, whose name for the net is
+``beat_data\[365\]``, and the net was skipped without a message. It stayed held in every session, and ``net22476``
+had no other way to its load. This fault was found only in run 20 and is fixed at 610f684 (``runs/20_release_1_2.rst``).
 
 Trial 19e started from the fourth session's input of 19d and also freed every signal net with a pin or a wire shape
-within 1 um of that violation: 96 more nets, 19 of them ``beat_data`` bits and 3 of them nets that the repair had
+within 1 um of that violation, found by the database's own names and so ``beat_data[365]`` among them: 96 more nets, 19 of them ``beat_data`` bits and 3 of them nets that the repair had
 changed and the first session had routed. The fourth session then routed 101 nets:
 
 .. code-block:: text
