@@ -285,12 +285,11 @@ Before and after
 What was not run or not checked
 ===============================
 
-* No ``make signoff`` ran with the new routing, from an empty build folder or otherwise, so release 1.2, its views and
-  the sign-off figures are still to come. A build from an empty folder was started at 8a62ce9 and stopped in its
-  global route, once the trials showed that the sessions after the first did not converge.
+* These trials ran no ``make signoff``. Runs 20 and 21 did, with the flow as changed after them
+  (``runs/20_release_1_2.rst``).
 * The fallback that routes every net again (``ACL_ROUTE_ROUND=full``) has not run. It repeats the commands of release
   1.1's repair stage.
-* No layout picture was drawn, since no trial reached a final database.
+* No layout picture was drawn, since no trial reached a final database. Run 21's is ``runs/21_routed_layout.png``.
 * The trim's route (``5_5_trim``) ran only in trial 19f, with the trim's thresholds opened for the trial, since the
   trim kept the repaired block in every build so far.
 * The antenna path after the held routing has not run: no run has found an antenna violation after routing.

@@ -66,3 +66,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 19d,d2997d2,eco,,,,,1,,19c again: sessions of 12.2 5.7 and 12.6 min; session 4 ran 64 passes and left 1 violation (M2 short beat_data[365] and net22476); its partial database keeps 99.91% of the untouched nets' wires (83794 of 83865); the flow would then route every net again
 19e,d2997d2,eco,18.0,,3.9,,0,,trial from 19d's fourth-session input with the 96 signal nets within 1 um of the standing M2 short also freed: 101 nets routed in 6 passes (475 54 47 9 9 0) in 3.8 min at 13.9 GB; session 7.5 min with fill and report; 0 antenna violations; 99.81% of untouched nets keep their wires (83707 of 83865); setup and hold are the flow's own report after the repair
 19f,5efb217,trim,18.0,,3.9,,0,,trial on 19e's repaired block with the trim's thresholds opened for the trial: one buffer of action_table.bank1's chain removed (predicted -36.6 ps; landed -36.3 ps); 1 net routed in one session with 0 violations (3.7 min); 100% of the other nets keep their wires; 4 threads beside run 20
+20,5efb217,eco,18.1,,3.8,,0,,make signoff from an empty build folder: repair after routing changes 775 nets; routing in four sessions (14.0 8.2 3.3 1.6 min of routing; 34.6 min in all; peak 29.9 GB); 0 violations reported; standing-violation rule fired after sessions 2 and 3
+20,5efb217,final,18.1,0,3.8,,1,12975,sign-off: SIGNOFF FAIL on routing and lvs: one M2 short between clknet_0_key_builder.store[9].entry_clk and clknet_leaf_7_tree[0].tree_level.walk_clk (named after session 1 but not freed: escaped names read as Tcl lists); 25 checks pass; own scripts pass; 99.74% of untouched nets keep their wires; port skew 44.7 ps at FF; 2657 hold cells (359 on scan inputs); make signoff 2 h 59 min
+21,598eaf9,eco,18.0,,3.9,,0,,make signoff in run 20's build folder (stages through route current by their input hashes): 775 nets changed; routing in two sessions (13.4 and 8.5 min of routing; 26.1 min in all; peak 29.2 GB); 0 violations; 0 antenna violations; trim kept the repaired block
+21,598eaf9,final,18.0,0,3.9,,0,12975,sign-off (SS setup; FF hold at tree[3].hi write data): SIGNOFF PASS; own scripts pass (clk 259.7 to 322.1 ps; skew 62.4 ps; SRAMs 4.0 to 51.2 ps before their drivers); 99.91% of untouched nets keep their wires (83797 of 83865); port skew 44.7 ps at FF; 2657 hold cells (359 on scan inputs); 57 min from the repair after routing; release 1.2
