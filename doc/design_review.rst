@@ -311,8 +311,9 @@ that measured them.
        they name for a further session, up to five, with every signal net within 1 um of a violation that stands
        from the session before, and only if the fifth leaves violations is every net routed again. The routed block is extracted in a session of its own, since extraction drops patches from the wires
        in memory. ``make check-wires`` counts the nets whose wires changed
-     - run 19 (trials on run 18's routed block, ``runs/19_eco_routing.rst``); a build from an empty folder with this
-       flow has not been run. Open
+     - run 19 (trials, ``runs/19_eco_routing.rst``); runs 20 and 21 (``runs/20_release_1_2.rst``): 99.91% of the
+       untouched nets keep their wires, ``make check-wires`` in ``make signoff``. Fixed, with the routing at 26.1 min
+       against a 20 min target
    * - H1
      - the LEF gave the exact shapes of every layer, so a top router saw every free track of M1 to M7 over the block;
        read on run 13's LEF, its merged obstructions blocked 362 of the top's M7 tracks and covered 744 pin shapes

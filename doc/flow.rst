@@ -365,8 +365,10 @@ allows 0 to 60 ps, but every ps that an SRAM is clocked earlier comes off the pa
 and its worst setup endpoint was the input of ``tree[5].lo``, which it had moved to 16.5 ps early. Extracted, run 06
 clocked ``tree[3].lo`` 18.8 ps after its driver: the clock tree hook had found a tap 44 ps early on estimated wires
 and took it back as further from its aim of 10 ps early, though it was inside the window that the clock check allows.
-The 15 ps allow for the reroute below, which moves every clock wire: run 08 moved SRAMs only when less than 8 ps
-early, and an SRAM that it left 10.0 ps early (``tree[6].lo``) came out of the reroute 0.8 ps late. The 50 ps keep
+The 15 ps allowed for the reroute that until release 1.1 moved every clock wire: run 08 moved SRAMs only when less
+than 8 ps early, and an SRAM that it left 10.0 ps early (``tree[6].lo``) came out of the reroute 0.8 ps late. They are
+kept, since the moved buffer's own stub is still routed after the repair: in run 21 ``tree[3].hi`` landed 15.9 ps
+later than predicted, 4.2 ps before its earliest driver. The 50 ps keep
 10 ps inside the clock check, since with one SRAM to a tap net the tree stage of run 15 left ``tree[0].lo`` 58.2 ps
 early on the placement estimate. The stage then
 repairs slew to 30% under its limit and capacitance to 20% under it, then setup and hold (margins of 12 and 10 ps),

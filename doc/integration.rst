@@ -58,20 +58,20 @@ Test
   ``test_mode`` high. Scan flops have no set or reset of their own, and ``test_mode`` routes ``rst_n`` straight to the
   core logic and ports, so capture controls the resets.
 * The chains invert (ASAP7 scan flops have only an inverted output). Chains 0 to 14 hold 972 or 973 flops, chain 15
-  holds 209 (run 18). Each chain follows the clock tree depth first, so that most links stay within a leaf, and its
+  holds 209 (run 21). Each chain follows the clock tree depth first, so that most links stay within a leaf, and its
   order is written to ``4_scan_chains.txt`` in the build's results.
 
 Power
 =====
 
-* The block's own static drop is 1.70% on VDD and 1.78% on VSS with ideal supplies at its M9 pins (run 18,
-  ``signoff``), so the top may add up to 1.30% on VDD and 1.22% on VSS to stay within the specification's 3% per rail,
+* The block's own static drop is 1.68% on VDD and 1.76% on VSS with ideal supplies at its M9 pins (run 21,
+  ``signoff``), so the top may add up to 1.32% on VDD and 1.24% on VSS to stay within the specification's 3% per rail,
   since the drops add.
-* Power in functional mode is 111.9 mW at TT with the bench's sustained workload (run 18). The SRAMs take 97.9 mW of
+* Power in functional mode is 111.9 mW at TT with the bench's sustained workload (run 21). The SRAMs take 97.9 mW of
   it, an estimate. The sign-off adds the specification's figure for each macro (2.0 mW for each 256x64 and 64x256,
   1.0 mW for each 256x32, 38.0 mW for the 20) to the power of the SRAMs' Liberty views under the workload (59.9 mW,
   from the sign-off's power report of each instance), and reports the sum as the macro power.
-* Power in shift mode is 19.6 mW at TT (run 18, ``make shift-power``), a vectorless estimate: every net toggles in
+* Power in shift mode is 19.6 mW at TT (run 21, ``make shift-power``), a vectorless estimate: every net toggles in
   half of the 100 MHz shift cycles, and the SRAMs count at their Liberty power only.
 
 Hand-off views
@@ -112,43 +112,43 @@ since closing the ranges also makes the clock inside the block early, and hold a
 too easy (run 15).
 
 ``make check-liberty`` times the flat routed block against its model and min library under the same constraints,
-transition and load and holds them to 2 ps. On run 18's views every input, output and insertion figure agrees within
-1.6 ps at every corner. The figures the top needs, from the routed block of run 18:
+transition and load and holds them to 2 ps. On run 21's views every input, output and insertion figure agrees within
+1.6 ps at every corner. The figures the top needs, from the routed block of run 21:
 
 .. list-table::
    :header-rows: 1
 
-   * - run 18, routed block, ps
+   * - run 21, routed block, ps
      - ss
      - tt
      - ff
    * - ``res_*`` clock to output, max and min
-     - 458.6, 381.0
-     - 351.6, 299.6
-     - 294.7, 255.4
+     - 458.3, 380.8
+     - 350.9, 299.0
+     - 293.7, 254.6
    * - ``hdr_ready`` clock to output, max and min
-     - 446.3, 428.2
-     - 338.0, 325.4
-     - 279.6, 269.2
+     - 446.7, 428.5
+     - 338.8, 326.0
+     - 280.5, 270.1
    * - ``s_axi_*`` clock to output, max and min
-     - 513.7, 400.3
-     - 377.0, 302.6
-     - 298.8, 246.2
+     - 522.5, 402.0
+     - 383.0, 304.0
+     - 303.0, 247.5
    * - ``hdr_*`` setup and hold slack
-     - 107.8, 69.5
-     - 202.6, 46.4
-     - 258.4, 31.9
+     - 110.4, 76.8
+     - 204.8, 53.7
+     - 260.6, 38.6
    * - ``clk`` register insertion, min, mean and max
-     - 222.8, 251.4, 303.0
-     - 176.8, 200.5, 252.7
-     - 152.9, 174.7, 228.7
+     - 224.0, 252.9, 302.9
+     - 177.9, 201.8, 252.1
+     - 153.8, 175.9, 227.9
    * - ``axi_clk`` register insertion, min, mean and max
-     - 260.9, 282.3, 302.4
-     - 197.9, 214.7, 234.3
-     - 160.9, 176.7, 196.4
+     - 261.1, 282.7, 303.6
+     - 198.1, 215.0, 235.3
+     - 161.0, 176.8, 197.2
 
 The models' insertion figures are taken over every clock pin with a check, so their minimum ``clk`` insertion is an
-SRAM clock pin (``tree[0].hi`` at SS and TT, 201.6 and 163.0 ps, and ``tree[4].hi`` at FF, 143.0 ps). The top balances ``clk`` and ``axi_clk`` at the
+SRAM clock pin (``tree[0].hi``: 201.7, 163.0 and 143.1 ps at SS, TT and FF). The top balances ``clk`` and ``axi_clk`` at the
 block's pins to the register means above, since the port budgets count from them. These figures have no OCV derate;
 the sign-off of the block applies 5%.
 
@@ -157,7 +157,8 @@ typical delay in all three models, so the ``.lib`` figures are estimates. ``scan
 functional mode and have no arcs, and neither have ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which the block does
 not use. The models list ``VDD`` and ``VSS`` as inputs without arcs.
 
-The views and figures above were written with ``make views`` in run 18's build at commit b2f15c0, after ``make
-signoff`` had run every stage from an empty build folder. Their sizes and checksums are in ``runs/18_views.rst``. Run
-18 is signed off, and these views are release 1.1 (``runs/18_scan_chains_on_the_tree.rst``). Release 1.0's views are
-listed in ``runs/17_views.rst``.
+The views and figures above were written with ``make views`` in run 21's build at commit 598eaf9, after ``make
+signoff`` had run the repair after routing and every later stage there, in the build folder of run 20, which had run
+every stage from an empty build folder. Their sizes and checksums are in ``runs/21_views.rst``. Run 21 is signed off,
+and these views are release 1.2 (``runs/20_release_1_2.rst``). Release 1.1's views are listed in
+``runs/18_views.rst`` and release 1.0's in ``runs/17_views.rst``.
