@@ -251,6 +251,8 @@ check asks. No figure came within 1 ps of its limit, so the repair took no secon
 
 .. image:: 21_routed_layout.png
 
+Run 21's routed block, M4 to M7 and the macros, drawn by ``scripts/layout_picture.py`` from its final DEF.
+
 Not run or not checked
 ======================
 
