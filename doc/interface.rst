@@ -73,7 +73,8 @@ two-cycle slots on a free-running phase, and ``hdr_ready`` follows them:
 * Beat 0 is taken only in the first cycle of a slot that is given to arrivals, while fewer than 8 walks are in progress
   and a context is free.
 * ``hdr_ready`` is high in the second cycle of a slot only when beat 0 was taken in the first. Beat 1 must be offered in
-  that cycle, with ``hdr_last`` set.
+  that cycle, with ``hdr_last`` set. A lone beat with ``hdr_last`` is no beat 0, so ``hdr_ready`` is low in the cycle
+  after it.
 * ``hdr_ready`` is low in slots given to the recirculation FIFO.
 
 With no packet recirculating, every slot is given to arrivals, so a source that always has a packet sends one every two
@@ -94,17 +95,18 @@ a beat with ``hdr_last`` offered as beat 0         taken and discarded without a
                                                    for example across a reset)
 ================================================== =====================================================================
 
-While it discards, ``hdr_ready`` is high in every cycle. A framing result carries the handle of its beat 0 and the field
-vector of the metadata alone (all header fields zero), so it is classified under its profile like any other packet.
+From the cycle after the error, and until it takes a beat with ``hdr_last``, ``hdr_ready`` is high in every cycle. A
+framing result carries the handle of its beat 0 and the field vector of the metadata alone (all header fields zero), so
+it is classified under its profile like any other packet.
 Discarded beats count in ``DISCARDED_BEATS``.
 
 Results
 =======
 
 ``res_valid`` is high for one cycle with each result. ``res_handle``, ``res_action`` and ``res_status`` hold the last
-result's values until the next result. After a core reset they hold any value until the first result. Results come in the order in which packets finish their walk,
-which differs from arrival order when a packet recirculates. The latency of a packet that ends in its first pass is
-given in the specification (Pipeline, phases and latency).
+result's values until the next result. After a core reset they hold any value until the first result. Results come in
+the order in which packets finish their walk, which differs from arrival order when a packet recirculates. The latency
+of a packet, by its number of passes, is given in the specification (Pipeline, phases and latency).
 
 ============ ============================================================================
 port         value
@@ -117,8 +119,8 @@ res_status   bit 0 fragment, 1 truncated, 2 pass_limit, 3 framing
 Register map
 ============
 
-Addresses are byte addresses. Every register is 32 bits. A read of an address that is not in the map, or a write to a
-read-only address, is answered DECERR with no effect. A read of ``COMMIT`` returns zero.
+Addresses are byte addresses. Every register is 32 bits. A read or write of an address that is not in the map, or a
+write to a read-only address, is answered DECERR with no effect. A read of ``COMMIT`` returns zero.
 
 ======= ================= ====== ======== ===============================================================================
 address name              access domain   content
@@ -126,12 +128,15 @@ address name              access domain   content
 0x0000  ID                RO     axi      0x4D41_0001
 0x0004  CONFIG            RO     axi      7:0 ``TREE_LEVELS``, 15:8 contexts (32), 23:16 FIFO entries (8)
 0x0008  CONTROL           RW     core     3:0 ``pass_limit`` (reset 15). Other bits read zero.
-0x000C  STATUS            RO     core     5:0 free contexts (32 when idle), 11:8 walks in progress
+0x000C  STATUS            RO     core     5:0 free contexts (32 when idle), 11:8 walks in progress. Walks in progress
+                                          counts each packet from the edge that takes its beat 0 until its walk ends.
+                                          Free contexts read 32 less that count.
 0x0010  STAGE0            RW     axi      staging word, node bits 31:0, action word, format bits 31:0
 0x0014  STAGE1            RW     axi      staging word, node and format bits 63:32
 0x0018  STAGE2            RW     axi      staging word, node and format bits 95:64
 0x001C  STAGE3            RW     axi      staging word, node and format bits 127:96
-0x0020  COMMIT            WO     core     8:0 index, 12:9 level, 15:14 kind (0 node, 1 action, 2 format)
+0x0020  COMMIT            WO     core     8:0 index, 12:9 level, 15:14 kind (0 node, 1 action, 2 format). Other
+                                          bits are ignored.
 0x0040  PACKETS           RO     core     beat 0 taken (packets admitted)
 0x0044  RESULTS           RO     core     results sent
 0x0048  FRAMING           RO     core     results with status ``framing``
@@ -142,8 +147,10 @@ address name              access domain   content
 0x005C  DISCARDED_BEATS   RO     core     beats discarded without a result
 ======= ================= ====== ======== ===============================================================================
 
-Counters are 32 bits, wrap, and return to zero on ``rst_n``. Registers in the AXI domain honour ``s_axi_wstrb`` byte by
-byte. ``CONTROL`` honours byte 0 of the strobe.
+Counters are 32 bits, wrap, and return to zero on ``rst_n``. A lone beat with ``hdr_last`` counts in
+``DISCARDED_BEATS`` only. The beat 0 of a framing result counts in ``PACKETS``, and a beat 1 without ``hdr_last``
+counts in neither. Registers in the AXI domain honour ``s_axi_wstrb`` byte by byte. ``CONTROL`` honours byte 0 of the
+strobe.
 
 Table writes
 ------------
@@ -156,12 +163,13 @@ kind   target                                            data
 0      node ``index`` (0 to 255) of tree level ``level`` ``{STAGE3, STAGE2, STAGE1, STAGE0}``, both halves in one cycle
 1      action entry ``index`` (0 to 511)                 ``STAGE0``
 2      format ``index`` (0 to 15)                        bits 99:0 key halfword sources (key halfword ``j`` from bits
-                                                         ``[5j+4:5j]``), bits 107:100 root node address
+                                                         ``[5j+4:5j]``), bits 107:100 root node address, bits
+                                                         127:108 are ignored
 ====== ================================================= ===============================================================
 
-A ``COMMIT`` write with a strobe other than ``4'hF``, kind 3, or a node commit to a level at or above ``TREE_LEVELS``
-is answered SLVERR and writes nothing. The level field is ignored for action and format commits, and so are index bits
-above the table's size. The B response of a commit is sent after the table is written, so a packet
+A ``COMMIT`` write with a strobe other than ``4'hF``, kind 3, a node commit to a level at or above ``TREE_LEVELS``, or
+an index above its table's size (node 255, format 15) is answered SLVERR and writes nothing. The level field is ignored
+for action and format commits. The B response of a commit is sent after the table is written, so a packet
 whose beat 0 is taken after the B handshake sees the new entry.
 
 Where requests meet
@@ -181,6 +189,9 @@ AXI read and write both waiting                     served one at a time, altern
                                                     returns the state after every write already answered.
 writes to one address                               applied in the order of their B responses
 a beat 0 and a FIFO pass in one slot                never: ``hdr_ready`` is low in FIFO slots
+``CONTROL`` write against walks in progress         each pass is checked against the ``pass_limit`` in force when it is
+                                                    made, so a walk can see the old value in earlier passes and the new
+                                                    one in later ones
 =================================================== =====================================================================
 
 AXI4-Lite handshakes
@@ -202,16 +213,20 @@ case                                                        outcome
 ``rst_n`` low, AXI idle                                     ``awready``, ``wready`` and ``arready`` stay low from the
                                                             first ``axi_clk`` edge that samples ``rst_n`` low until the
                                                             core leaves reset and the handshake is cleared
-``rst_n`` falls while an AXI transfer to a core             it is answered SLVERR. A commit may or may not have taken
-register is accepted and unanswered                         place, whole in either case. A transfer to a register of
-                                                            the AXI domain (``ID``, ``CONFIG``, ``STAGE0`` to
-                                                            ``STAGE3``) is answered as usual.
+``rst_n`` falls while an AXI transfer is accepted and       A transfer to any address but ``ID``, ``CONFIG`` and
+unanswered                                                  ``STAGE0`` to ``STAGE3`` that is accepted on or before the
+                                                            first ``axi_clk`` edge that samples ``rst_n`` low, and is
+                                                            not yet answered, is answered SLVERR. A commit may or may
+                                                            not have taken place, whole in either case. A transfer to
+                                                            ``ID``, ``CONFIG`` or ``STAGE0`` to ``STAGE3`` is answered
+                                                            as usual.
 ``rst_n`` rises                                             ``hdr_ready`` rises no earlier than the logic behind it
                                                             leaves reset. A first beat with ``hdr_last`` is discarded.
 ``axi_aresetn`` falls                                       every AXI ready and valid is low from the first ``axi_clk``
                                                             edge that samples it low. A transfer in progress gets no
                                                             response. A commit may or may not have taken place, whole in
-                                                            either case. Classification goes on.
+                                                            either case. A staging write accepted before the reset is
+                                                            kept, though it gets no response. Classification goes on.
 ``axi_aresetn`` rises                                       the readies rise no earlier than the slave's logic leaves
                                                             reset and the handshake is cleared
 both resets                                                 each as above, in any order

@@ -198,8 +198,9 @@ not captured.
 
 A packet needs ``n`` passes in all. When the walk needs pass ``n+1`` and ``n`` is already ``max(CONTROL.pass_limit,
 1)``, it ends with ``pass_limit``. Fields found so far are kept. A SID or L4 fields whose pass was not made stay zero,
-while the protocol and the segments left are recorded in the pass that finds their header. The reset value of
-``pass_limit`` is 15.
+while the protocol is recorded in the pass that finds its header and the segments left in the pass that decodes the
+routing header. Decoding a routing type 4 header clears the SID, so a SID pass that is not made leaves it zero. The
+reset value of ``pass_limit`` is 15.
 
 Pass count
 ----------
@@ -216,8 +217,9 @@ Admission and the recirculation FIFO
 
 A packet keeps its FIFO entry from its first push until its walk ends. A new arrival is admitted only while the number
 of walks in progress (packets in the FIFO, in a recirculation pass or in a first pass) is below 8, and a context is free.
-The FIFO therefore can never overflow. When both an arrival and the FIFO head wait, slots alternate between them.
-An arrival waits when ``hdr_valid`` is high. With no packet recirculating, every slot is offered to arrivals.
+The FIFO therefore can never overflow. A packet that needs another pass goes back to the tail of the FIFO. When both an
+arrival and the FIFO head wait, slots alternate between them. An arrival waits when ``hdr_valid`` is high. With no
+packet recirculating, every slot is offered to arrivals.
 
 Contexts
 --------
