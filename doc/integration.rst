@@ -46,10 +46,22 @@ Clocks and resets
 
 * ``axi_clk`` must be ``clk`` divided by two at the chip top, with its rising edges on ``clk`` rising edges. The two
   clocks are timed together in the block, with no clock groups.
-* The block's timing assumes ideal clock arrival at the pins, with port budgets counted from the mean arrival of the
-  block's own registers: 425 ps on the header bus, 375 ps on results, 940 ps each way on AXI4-Lite.
+* The top brings the rising edges of ``clk`` and ``axi_clk`` to the block's pins within 20 ps of each other, in either
+  order, at every corner. The block times every path between the two clocks with that skew, for setup and for hold, on
+  top of the clock uncertainty, and the constraints of each mode in the hand-off views carry it as an inter-clock
+  uncertainty.
+* The port budgets count from the mean arrival of the port's clock at the block's registers, which is the pin's edge
+  plus the register mean under Hand-off views: 425 ps on the header bus, 375 ps on results, 940 ps each way on
+  AXI4-Lite. The timing models carry that insertion, so the top times the ports from its own arrival at each pin. It
+  balances the two pins to each other, not each pin to its register mean, since the two means lie up to 30 ps apart.
 * ``rst_n`` must be held low for at least 8 ``clk`` cycles and ``axi_aresetn`` for at least 4 ``axi_clk`` cycles. Either
   may be asserted alone. Tables and formats survive both.
+
+The 20 ps allow for a top that divides ``clk`` in a register beside the block's south edge and balances both clocks
+from that register's clock pin. At SS, the register's clock to output (59 ps for DFFHQNx1) and two BUFx4 then stand
+against four BUFx4 on the ``clk`` branch, about 110 ps on each side that the two clocks do not share. 5% OCV, late on
+one side and early on the other, takes 11 ps. The register and the buffers scale apart by 2 ps from SS to FF, and 5 ps
+is left for the balance of the top's tree.
 
 Test
 ====
@@ -148,9 +160,8 @@ transition and load and holds them to 2 ps. On run 21's views every input, outpu
      - 161.0, 176.8, 197.2
 
 The models' insertion figures are taken over every clock pin with a check, so their minimum ``clk`` insertion is an
-SRAM clock pin (``tree[0].hi``: 201.7, 163.0 and 143.1 ps at SS, TT and FF). The top balances ``clk`` and ``axi_clk`` at the
-block's pins to the register means above, since the port budgets count from them. These figures have no OCV derate;
-the sign-off of the block applies 5%.
+SRAM clock pin (``tree[0].hi``: 201.7, 163.0 and 143.1 ps at SS, TT and FF). The register means are where the port
+budgets count from (Clocks and resets). These figures have no OCV derate; the sign-off of the block applies 5%.
 
 The SRAMs have typical-only views, which are used at every corner. An arc that passes through an SRAM takes the SRAM's
 typical delay in all three models, so the ``.lib`` figures are estimates. ``scan_en`` and ``test_mode`` are held low in

@@ -8,9 +8,12 @@ file delete -force $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 # The port budgets are read again from the routed tree. Both corners get the
 # parasitics that flow/extract.tcl wrote for the routed block, each by its
 # own read_spef, since one read serves only the first corner and left fast
-# corner hold a few ps off.
+# corner hold a few ps off. The skew between the clk and axi_clk pins enters
+# the flow here, so the paths between the two clocks are repaired on the
+# wires of the routed block and the stages before stay as they were.
 set ::clock_tree_built 1
 read_sdc $::env(ACL_FLOW_SDC)
+read_sdc [file dirname $::env(ACL_FLOW_SDC)]/mandyas_acl_pin_skew.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -181,8 +184,13 @@ set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakera
 # the constraints' 28 ps of setup uncertainty is set there again.
 set_clock_uncertainty -hold 16 $sram_clock_pins
 set_clock_uncertainty -setup 28 $sram_clock_pins
+# The pin skew's inter-clock uncertainty replaces the pins' own, so every
+# path from axi_clk gets the SRAMs' 8 ps more here, since most of them end
+# at an SRAM's write data.
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -hold [expr { 8 + $pin_skew + 8 }]
 repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 unset_clock_uncertainty -hold -setup $sram_clock_pins
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -hold [expr { 8 + $pin_skew }]
 
 # Cells that the repair left as they were are locked while the new and
 # resized cells are legalized, so that only the nets of those move.

@@ -445,6 +445,7 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 # drops the router's patches from the wires in memory (run 07).
 set ::clock_tree_built 1
 read_sdc $::env(ACL_FLOW_SDC)
+read_sdc [file dirname $::env(ACL_FLOW_SDC)]/mandyas_acl_pin_skew.sdc
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -7,6 +7,7 @@ file delete -force $::env(RESULTS_DIR)/5_5_trim_unrouted.odb
 # CONSTRAINTS AND PARASITICS OF THE REPAIRED BLOCK
 set ::clock_tree_built 1
 read_sdc $::env(ACL_FLOW_SDC)
+read_sdc [file dirname $::env(ACL_FLOW_SDC)]/mandyas_acl_pin_skew.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 # The repair stage wrote this SPEF after its database. The block is not

@@ -16,6 +16,7 @@
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ACL_FLOW_SDC)
+read_sdc [file dirname $::env(ACL_FLOW_SDC)]/mandyas_acl_pin_skew.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -49,9 +49,10 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/place.mk flow/port_registers.tcl fl
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts.mk flow/set_rc.tcl flow/cts_macros.tcl flow/cts_repair.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/route.mk
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/extract.tcl flow/eco.tcl flow/eco_sram_taps.tcl flow/eco_split.tcl \
-  flow/eco_nets.tcl flow/eco_route.tcl
-TRIM_INPUTS = $(FLOW_STAMPS)/eco flow/eco_trim.tcl flow/eco_sram_taps.tcl flow/eco_nets.tcl flow/eco_route.tcl
-FINAL_INPUTS = $(FLOW_STAMPS)/trim flow/final_figures.tcl flow/final_vt.tcl
+  flow/eco_nets.tcl flow/eco_route.tcl flow/mandyas_acl_pin_skew.sdc
+TRIM_INPUTS = $(FLOW_STAMPS)/eco flow/eco_trim.tcl flow/eco_sram_taps.tcl flow/eco_nets.tcl flow/eco_route.tcl \
+  flow/mandyas_acl_pin_skew.sdc
+FINAL_INPUTS = $(FLOW_STAMPS)/trim flow/final_figures.tcl flow/final_vt.tcl flow/mandyas_acl_pin_skew.sdc
 
 # STAGES
 .PHONY: synth floorplan place cts route eco trim final

@@ -5,11 +5,15 @@
 # timer has run, even after write_timing_model sets the load aside. So
 # set_driving_cell and set_load do nothing while the functional constraints
 # are read, and every input gets a fixed transition instead.
+#
+# The skew between the clk and axi_clk pins is left out too, since the top
+# times the ports against its own clock arrivals at the pins.
 rename set_driving_cell functional_set_driving_cell
 rename set_load functional_set_load
 proc set_driving_cell { args } {}
 proc set_load { args } {}
-source flow/mandyas_acl_func.sdc
+set sdc_mode func
+source flow/mandyas_acl.sdc
 rename set_driving_cell {}
 rename set_load {}
 rename functional_set_driving_cell set_driving_cell

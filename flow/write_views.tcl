@@ -61,9 +61,19 @@ read_spef $results/6_final.spef
 set ::clock_tree_built 1
 
 # CONSTRAINTS
+# The pin skew is stated above the written constraints, which keep its
+# inter-clock uncertainty but no comment.
 if { $run in {func shift} } {
   read_sdc flow/mandyas_acl_$run.sdc
   write_sdc -no_timestamp $out/mandyas_acl_$run.sdc
+  set stream [open $out/mandyas_acl_$run.sdc]
+  set constraints [read $stream]
+  close $stream
+  set stream [open $out/mandyas_acl_$run.sdc w]
+  puts $stream "# The rising edges of clk and axi_clk reach the block's pins within $pin_skew ps of each other, in either"
+  puts $stream "# order, at every corner. Paths between the two clocks carry that skew in their inter-clock uncertainty."
+  puts -nonewline $stream $constraints
+  close $stream
   exit
 }
 
