@@ -14,6 +14,7 @@ help:
 	@echo "make signoff      every stage, then signoff and the own checks"
 	@echo "make hold-cells   hold cells of the final block by stage, class, area and power"
 	@echo "make check-wires  nets whose wires the repair and the trim changed, against the router's"
+	@echo "make crossing-timing  paths between clk and axi_clk of CHECK_STAGE's block, both modes, SS, TT and FF"
 	@echo "make ci           the CI checks"
 
 include flow/flow.mk

@@ -33,7 +33,7 @@ ifeq ($(CHECK_DATABASE),)
   $(error CHECK_STAGE is '$(CHECK_STAGE)', not place, cts or final)
 endif
 
-.PHONY: check-scan-shift check-slvt-share check-withdrawn-absent check-clocks check-pin-order check-own
+.PHONY: check-scan-shift check-slvt-share check-withdrawn-absent check-clocks check-pin-order check-own crossing-timing
 
 # The simulation netlist is written from the database every time, so it is
 # never older than the database.
@@ -143,3 +143,19 @@ check-wires-bad:
 	  $(WIRES_ENV) WIRES_MOVE_NET=$(WIRES_MOVE_NET) WIRES_MIN_KEPT=100 scripts/compare_wires.tcl,\
 	  "wires: moved $(WIRES_MOVE_NET)'s" "wires:   $(WIRES_MOVE_NET) .* 2 shapes differ" \
 	  "wires: FAIL .* of untouched nets kept their wires. limit 100%")
+
+# PATHS BETWEEN THE CLOCKS
+# A report for the run records, not a check: the worst setup and hold of
+# every endpoint between clk and axi_clk, in both modes at SS, TT and FF.
+crossing-timing:
+	@mkdir -p $(CHECK_WORK)
+	@for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    log=$(CHECK_WORK)/crossing_$${mode}_$$corner.log; \
+	    $(CHECK_ENV) scripts/crossing_timing.tcl $(CHECK_DATABASE) flow/mandyas_acl_$$mode.sdc $(CHECK_PARASITICS) \
+	      $$corner > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	    grep '^crossing_timing:' $$log; \
+	    if grep -q '^crossing_timing: FAIL' $$log || [ $$(grep -c '^crossing_timing: ' $$log) -ne 4 ]; then \
+	      echo "crossing-timing: $$log is incomplete"; exit 1; fi; \
+	  done; \
+	done

@@ -67,8 +67,8 @@ foreach { launch capture } { clk axi_clk axi_clk clk } {
       exit 1
     }
     incr found
-    puts [format "crossing_timing: %s %s %s to %s: %d endpoints, worst %+.1f ps, %d below zero" \
-      $corner $check $launch $capture [llength $paths] $worst $failing]
+    puts [format "crossing_timing: %s %s %s %s to %s: %d endpoints, worst %+.1f ps, %d below zero" \
+      [file rootname [file tail $sdc]] $corner $check $launch $capture [llength $paths] $worst $failing]
   }
 }
 
