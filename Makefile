@@ -6,7 +6,7 @@ help:
 	@echo "make cts          clock trees, SRAM and clock gate taps, repair, 4_cts.odb"
 	@echo "make route        global and detailed routing, 5_route.odb"
 	@echo "make eco          repair on the extracted routed block, changed nets routed again, 5_route.odb"
-	@echo "make trim         SRAM delay chains read again on the repaired block, 5_route.odb"
+	@echo "make trim         SRAM delay chains and hold on the extracted repaired block, 5_route.odb"
 	@echo "make final        fill, final report and GDS, 6_final.*"
 	@echo "make views        hand-off views of the routed block, build/views/"
 	@echo "make views-only   the same views and their checks from VIEWS_RESULTS, no flow"

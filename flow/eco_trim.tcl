@@ -84,6 +84,48 @@ dict for { name offset } [eco_taps::sram_offsets] {
     $name $offset $best_count [llength $chain] $best_offset]
 }
 
+# HOLD ON THE REPAIRED BLOCK
+# The repair after routing times a moved SRAM clock buffer without the wire
+# to its new tap. In run 23 the buffer of tree[3].hi landed 17.1 ps later
+# than predicted, past that repair's 8 ps allowance, and the SRAM's write
+# data from the staging words came out 10.2 ps short of hold at FF. Here
+# every repaired net has its extracted wire, so hold is repaired once more,
+# 10 ps past zero as in the first repair. Its cells are placed as there.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set net_pins {}
+foreach net [$block getNets] {
+  dict set net_pins [$net getName] [eco_net_pins $net]
+}
+if { [sta::worst_slack_cmd min] < 10e-12 } {
+  if { !$incremental } {
+    remove_fillers
+    global_route -start_incremental
+    set incremental 1
+  }
+  est::set_parasitics_src placement
+  repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+         && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set held [eco_changed_nets $before $net_pins]
+  utl::info FLW 850 "[dict size $held] nets changed by the hold repair"
+  set touched [dict merge $touched $held]
+}
+
 if { [dict size $touched] == 0 } {
   utl::info FLW 838 "no chain to trim, the repaired database is kept"
   file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
@@ -94,8 +136,8 @@ if { [dict size $touched] == 0 } {
 }
 
 # ROUTE AGAIN
-# Only the joined nets are routed again, by flow/eco_route.tcl, and every
-# other wire is kept.
-utl::info FLW 843 "[dict size $touched] nets changed by the trim"
+# Only the joined and repaired nets are routed again, by flow/eco_route.tcl,
+# and every other wire is kept.
+utl::info FLW 843 "[dict size $touched] nets changed by the trim and the hold repair"
 global_route -end_incremental -allow_congestion
 eco_write_unrouted $touched 5_5_trim

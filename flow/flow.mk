@@ -107,8 +107,9 @@ eco: route
 	  && $(call eco_route_rounds,5_4_eco,5_4_eco.spef,repaired) \
 	  && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco.odb,$(ORFS_HOLD))
 
-# SRAM delay chains read again on the repaired block (flow/eco_trim.tcl),
-# and the joined nets routed again (flow/eco_route.tcl). It reads 5_4_eco.odb
+# SRAM delay chains read again and hold repaired again on the extracted
+# repaired block (flow/eco_trim.tcl), and the changed nets routed again
+# (flow/eco_route.tcl). It reads 5_4_eco.odb
 # and writes 5_route.odb, so it can run again alone.
 trim: eco
 	@test -f $(FLOW_RESULTS)/5_4_eco.odb || { echo "trim: $(FLOW_RESULTS)/5_4_eco.odb is missing, run the eco stage"; exit 1; }
