@@ -163,8 +163,9 @@ Closure and hand-off findings
 =============================
 
 A reading of the records, layout pictures, flow scripts and integration notes at the end of run 13 gave the cases
-below, run 14 added C5 and C6, run 15 added C7, and run 16 added C8 and C9 and run 19 added C10. Rows C1 to C10 concern closure, rows H1 to H4 the hand-off views. Figures name the run
-that measured them.
+below, run 14 added C5 and C6, run 15 added C7, run 16 added C8 and C9, run 19 added C10, and a reading of the
+integration notes after run 21 added H5. Rows C1 to C10 concern closure, rows H1 to H5 the hand-off views. Figures name
+the run that measured them.
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +359,14 @@ that measured them.
        unit, the standard cells as a density map, the pin sides marked, and no power grid or routes; the routed
        picture stays in ``runs/``
      - run 14's picture, drawn again from run 16
+   * - H5
+     - the integration notes asked the top to balance each clock pin to its register mean, which brings ``axi_clk``'s
+       pin 29.8 ps before ``clk``'s at SS (run 21), while the block timed the paths between the two clocks with both
+       pins at phase 0. The worst of them, the staging words into ``tree[3].hi``'s write data, had 3.9 ps of hold at
+       FF, so a wrong node could be written
+     - serious
+     - the top brings the two pins within 20 ps of each other, derived in the integration notes. Both sign-off modes
+       and the flow from the repair after routing on time every path between the clocks with that skew as an
+       inter-clock uncertainty (``flow/mandyas_acl_pin_skew.sdc``), and the repair closes them on the routed block.
+       The timing models leave the skew out, and the hand-off constraints state it
+     - runs 22 and 23 (``runs/22_clock_pin_skew.rst``), ``make crossing-timing``

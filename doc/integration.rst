@@ -61,7 +61,7 @@ The 20 ps allow for a top that divides ``clk`` in a register beside the block's 
 from that register's clock pin. At SS, the register's clock to output (59 ps for DFFHQNx1) and two BUFx4 then stand
 against four BUFx4 on the ``clk`` branch, about 110 ps on each side that the two clocks do not share. 5% OCV, late on
 one side and early on the other, takes 11 ps. The register and the buffers scale apart by 2 ps from SS to FF, and 5 ps
-is left for the balance of the top's tree.
+is left for the balance of the top's tree, 18 ps in all.
 
 Test
 ====
@@ -106,7 +106,8 @@ Hand-off views
   same corners. The top reads each beside its model, the model with ``read_liberty -max`` and the min library with
   ``read_liberty -min``, so that hold at the top's side of the outputs sees the block's early clock to output.
 * ``mandyas_acl_func.sdc`` and ``mandyas_acl_shift.sdc`` are the block's constraints in each mode, written from the
-  routed block at the slow corner, with the port budgets referred to the register nearest the mean clock arrival.
+  routed block at the slow corner. They carry the pin skew as an inter-clock uncertainty, and each port budget is
+  referred to the register nearest the mean clock arrival.
 * ``mandyas_acl_pin_order.cfg`` is a copy of the pin order.
 
 Each Liberty corner is written in an OpenROAD session of its own, with only that corner's libraries loaded. With several
