@@ -4,6 +4,16 @@ source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 file delete -force $::env(RESULTS_DIR)/5_5_trim_unrouted.odb
 
+# The repaired block comes from a routing session, which clears the guides
+# of the nets that it holds, so every net takes the guides that the repair's
+# first routing session wrote. The trim's routing frees held nets that a
+# violation names and routes them on their guides: in run 24 such a net,
+# net14346, had none and was left with no wire at all.
+# Where the repair routed nothing, its block is the router's, with guides.
+if { [file exists $::env(RESULTS_DIR)/5_4_eco_guides.txt] } {
+  read_guides $::env(RESULTS_DIR)/5_4_eco_guides.txt
+}
+
 # CONSTRAINTS AND PARASITICS OF THE REPAIRED BLOCK
 set ::clock_tree_built 1
 read_sdc $::env(ACL_FLOW_SDC)
