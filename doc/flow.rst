@@ -467,11 +467,16 @@ driver where 14.1 ps before was predicted. Each buffer is now counted at its del
 difference seen on that one chain, so that the trim normally finds nothing to do. ``make trim`` (``flow/eco_trim.tcl``)
 reads the repaired block again, extracted, and takes
 buffers off the clock buffer's end of a chain whose SRAM is clocked less than 10 ps before its earliest driver, as many
-as bring it nearest to 20 ps before on the chain's extracted delays. The joined nets are then routed again as in the
-repair stage, with every other wire kept. Where no chain needs a change the repaired database is kept.
+as bring it nearest to 20 ps before on the chain's extracted delays. It then repairs hold once more, 10 ps past zero,
+since the repair sees a moved SRAM clock buffer without the wire to its new tap: in run 23 ``tree[3].hi``'s landed
+17.1 ps later than predicted, and its write data from the staging words came out 10.2 ps short of hold at FF under the
+skew between the clock pins. Every net first takes the guides that the repair's first routing session wrote, since
+the repaired block comes from a session that clears the guides of the nets it holds, and a held net freed by a
+violation must be routed on its guides. The joined and repaired nets are then routed again as in the repair stage,
+with every other wire kept. Where nothing changes the repaired database is kept.
 
-The changed nets' new wires give new parasitics, which the stage does not repair again, since that would take one
-more repair session and routing. The final stage therefore times the filled block once more before its report (``flow/final_vt.tcl``,
+The trim's new wires give new parasitics, which the stage does not repair again, since that would take one more
+repair session and routing. The final stage therefore times the filled block once more before its report (``flow/final_vt.tcl``,
 ``PRE_FINAL_REPORT_TCL``), on the SPEF that the repair or the trim extracted from the same wires (``5_route.spef``), and, where setup misses
 by less than 2 ps of margin or a pin is over its slew limit, swaps LVT cells on those paths and those pins' drivers
 for their SLVT twins, which share footprint and pins and need no new placement or routing. Registers, clock gates,

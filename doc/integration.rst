@@ -53,7 +53,7 @@ Clocks and resets
 * The port budgets count from the mean arrival of the port's clock at the block's registers, which is the pin's edge
   plus the register mean under Hand-off views: 425 ps on the header bus, 375 ps on results, 940 ps each way on
   AXI4-Lite. The timing models carry that insertion, so the top times the ports from its own arrival at each pin. It
-  balances the two pins to each other, not each pin to its register mean, since the two means lie up to 30 ps apart.
+  balances the two pins to each other, not each pin to its register mean, since the two means lie up to 29.6 ps apart (SS, run 24).
 * ``rst_n`` must be held low for at least 8 ``clk`` cycles and ``axi_aresetn`` for at least 4 ``axi_clk`` cycles. Either
   may be asserted alone. Tables and formats survive both.
 
@@ -70,20 +70,20 @@ Test
   ``test_mode`` high. Scan flops have no set or reset of their own, and ``test_mode`` routes ``rst_n`` straight to the
   core logic and ports, so capture controls the resets.
 * The chains invert (ASAP7 scan flops have only an inverted output). Chains 0 to 14 hold 972 or 973 flops, chain 15
-  holds 209 (run 21). Each chain follows the clock tree depth first, so that most links stay within a leaf, and its
+  holds 209 (run 24). Each chain follows the clock tree depth first, so that most links stay within a leaf, and its
   order is written to ``4_scan_chains.txt`` in the build's results.
 
 Power
 =====
 
-* The block's own static drop is 1.68% on VDD and 1.76% on VSS with ideal supplies at its M9 pins (run 21,
+* The block's own static drop is 1.68% on VDD and 1.76% on VSS with ideal supplies at its M9 pins (run 24,
   ``signoff``), so the top may add up to 1.32% on VDD and 1.24% on VSS to stay within the specification's 3% per rail,
   since the drops add.
-* Power in functional mode is 111.9 mW at TT with the bench's sustained workload (run 21). The SRAMs take 97.9 mW of
+* Power in functional mode is 111.9 mW at TT with the bench's sustained workload (run 24). The SRAMs take 97.9 mW of
   it, an estimate. The sign-off adds the specification's figure for each macro (2.0 mW for each 256x64 and 64x256,
   1.0 mW for each 256x32, 38.0 mW for the 20) to the power of the SRAMs' Liberty views under the workload (59.9 mW,
   from the sign-off's power report of each instance), and reports the sum as the macro power.
-* Power in shift mode is 19.6 mW at TT (run 21, ``make shift-power``), a vectorless estimate: every net toggles in
+* Power in shift mode is 19.6 mW at TT (run 24, ``make shift-power``), a vectorless estimate: every net toggles in
   half of the 100 MHz shift cycles, and the SRAMs count at their Liberty power only.
 
 Hand-off views
@@ -125,43 +125,43 @@ since closing the ranges also makes the clock inside the block early, and hold a
 too easy (run 15).
 
 ``make check-liberty`` times the flat routed block against its model and min library under the same constraints,
-transition and load and holds them to 2 ps. On run 21's views every input, output and insertion figure agrees within
-1.6 ps at every corner. The figures the top needs, from the routed block of run 21:
+transition and load and holds them to 2 ps. On run 24's views every input, output and insertion figure agrees within
+1.6 ps at every corner. The figures the top needs, from the routed block of run 24:
 
 .. list-table::
    :header-rows: 1
 
-   * - run 21, routed block, ps
+   * - run 24, routed block, ps
      - ss
      - tt
      - ff
    * - ``res_*`` clock to output, max and min
-     - 458.3, 380.8
-     - 350.9, 299.0
-     - 293.7, 254.6
+     - 458.9, 381.5
+     - 351.4, 299.5
+     - 294.1, 255.1
    * - ``hdr_ready`` clock to output, max and min
-     - 446.7, 428.5
-     - 338.8, 326.0
-     - 280.5, 270.1
+     - 446.8, 428.6
+     - 338.8, 326.1
+     - 280.6, 270.1
    * - ``s_axi_*`` clock to output, max and min
-     - 522.5, 402.0
-     - 383.0, 304.0
-     - 303.0, 247.5
+     - 513.9, 402.3
+     - 377.4, 304.1
+     - 299.2, 247.5
    * - ``hdr_*`` setup and hold slack
-     - 110.4, 76.8
-     - 204.8, 53.7
-     - 260.6, 38.6
+     - 110.2, 76.0
+     - 204.3, 52.7
+     - 260.3, 38.0
    * - ``clk`` register insertion, min, mean and max
-     - 224.0, 252.9, 302.9
-     - 177.9, 201.8, 252.1
-     - 153.8, 175.9, 227.9
+     - 224.0, 253.0, 303.5
+     - 177.9, 201.9, 252.6
+     - 153.8, 176.0, 228.3
    * - ``axi_clk`` register insertion, min, mean and max
-     - 261.1, 282.7, 303.6
-     - 198.1, 215.0, 235.3
+     - 260.6, 282.6, 303.6
+     - 197.8, 215.0, 235.3
      - 161.0, 176.8, 197.2
 
 The models' insertion figures are taken over every clock pin with a check, so their minimum ``clk`` insertion is an
-SRAM clock pin (``tree[0].hi``: 201.7, 163.0 and 143.1 ps at SS, TT and FF). The register means are where the port
+SRAM clock pin (``tree[0].hi``: 201.8, 163.1 and 143.2 ps at SS, TT and FF). The register means are where the port
 budgets count from (Clocks and resets). These figures have no OCV derate; the sign-off of the block applies 5%.
 
 The SRAMs have typical-only views, which are used at every corner. An arc that passes through an SRAM takes the SRAM's
@@ -169,8 +169,8 @@ typical delay in all three models, so the ``.lib`` figures are estimates. ``scan
 functional mode and have no arcs, and neither have ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which the block does
 not use. The models list ``VDD`` and ``VSS`` as inputs without arcs.
 
-The views and figures above were written with ``make views`` in run 21's build at commit 598eaf9, after ``make
-signoff`` had run the repair after routing and every later stage there, in the build folder of run 20, which had run
-every stage from an empty build folder. Their sizes and checksums are in ``runs/21_views.rst``. Run 21 is signed off,
-and these views are release 1.2 (``runs/20_release_1_2.rst``). Release 1.1's views are listed in
-``runs/18_views.rst`` and release 1.0's in ``runs/17_views.rst``.
+The views and figures above were written with ``make views-only`` in run 24's build at commit 9372cdf, after ``make
+signoff`` had run the trim and every later stage there, in the build folder of run 23, whose stages through the
+detailed route came from run 22's empty build folder. Their sizes and checksums are in ``runs/24_views.rst``. Run 24 is
+signed off, and these views are release 1.3 (``runs/22_clock_pin_skew.rst``). Release 1.2's views are listed in
+``runs/21_views.rst``, release 1.1's in ``runs/18_views.rst`` and release 1.0's in ``runs/17_views.rst``.

@@ -70,3 +70,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 20,5efb217,final,18.1,0,3.8,,1,12975,sign-off: SIGNOFF FAIL on routing and lvs: one M2 short between clknet_0_key_builder.store[9].entry_clk and clknet_leaf_7_tree[0].tree_level.walk_clk (named after session 1 but not freed: escaped names read as Tcl lists); 25 checks pass; own scripts pass; 99.74% of untouched nets keep their wires; port skew 44.7 ps at FF; 2657 hold cells (359 on scan inputs); make signoff 2 h 59 min
 21,598eaf9,eco,18.0,,3.9,,0,,make signoff in run 20's build folder (stages through route current by their input hashes): 775 nets changed; routing in two sessions (13.4 and 8.5 min of routing; 26.1 min in all; peak 29.2 GB); 0 violations; 0 antenna violations; trim kept the repaired block
 21,598eaf9,final,18.0,0,3.9,,0,12975,sign-off (SS setup; FF hold at tree[3].hi write data): SIGNOFF PASS; own scripts pass (clk 259.7 to 322.1 ps; skew 62.4 ps; SRAMs 4.0 to 51.2 ps before their drivers); 99.91% of untouched nets keep their wires (83797 of 83865); port skew 44.7 ps at FF; 2657 hold cells (359 on scan inputs); 57 min from the repair after routing; release 1.2
+22,2a4f2c6,route,,,,,0,,make final from an empty build folder in a fresh clone (release 1.2's flow); stopped once route was stamped; synth 2.0 floorplan 1.0 place 10.7 cts 10.1 global route 10.4 detailed route 92.4 min (peak 36.4 GB); 2 h 7 min; nothing else ran during the detailed route
+22,2a4f2c6,eco,18.0,,3.9,,0,,make eco in the same folder after run 23: 775 nets changed as in run 21; timed under the 20 ps pin skew (scripts/crossing_timing.tcl on its repaired block): hold at FF -16.1 ps axi_clk to clk (16 endpoints at tree[3].hi write data) and -8.6 ps clk to axi_clk (4 endpoints of the AXI handshake); -0.9 ps at TT
+23,492cc7c,final,18.1,,-10.2,,0,12979,make signoff in a copy of run 22's build folder with the pin skew from the repair on: repair fixed 8 setup and 117 hold endpoints (48 hold buffers; 847 nets; routing 19.4 + 12.9 min; peak 29.3 GB); SIGNOFF FAIL on hold at FF: 9 write data pins of tree[3].hi from the staging words at -10.2 ps (its moved clock tap landed 17.1 ps later than predicted); every other check and own script passed
+24,9372cdf,final,18.1,0,8.5,,0,12983,make signoff in run 23's build folder: trim repairs hold again on the extracted block (40 hold cells; 79 nets; routing 2.9 + 1.2 min); a first try at 0f2aaca stopped in the trim on a freed held net without guides; SIGNOFF PASS; own scripts pass; paths between the clocks under the pin skew: hold +9.8 and +10.9 ps at FF; 99.91% of untouched nets keep their wires; 2735 hold cells (368 on scan inputs); port skew 45.0 ps at FF; 57 min; release 1.3
