@@ -144,6 +144,8 @@ run 23's repair 46.1 min (its routing 32.3 min in two sessions, peak 29.3 GB), r
 min, sign-off 21.5 min and own scripts 5.7 min. Run 22's repair, the views and the crossing reports ran beside parts
 of runs 23 and 24, and a trial of the trim script and the CI check beside run 23.
 
+The routed block of run 24 is drawn in ``runs/24_routed_layout.png`` (``scripts/layout_picture.py`` on the final DEF).
+
 Paths between the clocks
 ========================
 
