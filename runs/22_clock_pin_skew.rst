@@ -144,6 +144,9 @@ run 23's repair 46.1 min (its routing 32.3 min in two sessions, peak 29.3 GB), r
 min, sign-off 21.5 min and own scripts 5.7 min. Run 22's repair, the views and the crossing reports ran beside parts
 of runs 23 and 24, and a trial of the trim script and the CI check beside run 23.
 
+``signoff run signoff/mandyas_acl.toml --release`` then passed 29 checks on run 24's build at 7b898cf, where its
+figures were committed in ``runs/signoff.csv``, the lock and the record among them. This is release 1.3.
+
 The routed block of run 24 is drawn in ``runs/24_routed_layout.png`` (``scripts/layout_picture.py`` on the final DEF).
 
 Paths between the clocks
